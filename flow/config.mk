@@ -124,12 +124,21 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # converge ends with its markers counted instead of running for an hour.
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_finish.tcl
+# Slew and capacitance margins of the repair at global route, in percent of
+# Liberty's limits. With none, 41 pins of route_padding ended over 320 ps at
+# SS once extracted, the worst 8% over.
+export GRT_SLEW_MARGIN = 10
+export GRT_CAP_MARGIN = 10
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
 
 # Post-route repair
-export POST_ROUTE_REPAIR_ROUNDS = 2
+export POST_ROUTE_REPAIR_ROUNDS = 3
+# Slew and capacitance margins of the repair on the routed database, in
+# percent of Liberty's limits, for the estimate of the new wires
+export POST_ROUTE_SLEW_MARGIN = 10
+export POST_ROUTE_CAP_MARGIN = 10
 export POST_ROUTE_SETUP_MARGIN = 5
 export POST_ROUTE_HOLD_MARGIN = 3
 export POST_ROUTE_END_ITERATION = 20

@@ -40,6 +40,12 @@ puts "Clock wiring: trunk [join $trunk {, }], rule kept on $kept of its nets and
 # iterations, at two minutes an iteration.
 set_global_routing_layer_adjustment M2-M7 0.15
 
+# Repair slew and capacitance at global route within a margin
+# The platform's repair at this stage reads SLEW_MARGIN and CAP_MARGIN. They
+# are set here, so that the placement's repair keeps its own settings.
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
+
 # Repair hold at global route within a bound
 # The scan chains follow the clock arrival from the tree on, so the repair
 # here only restores the margin that the router's parasitics take away. Its

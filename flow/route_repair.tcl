@@ -32,15 +32,15 @@ proc read_parasitics {spef_file} {
   }
 }
 
-# Run repair_timing, holding back each net that it cannot rebuild
+# Run a repair command, holding back each net that it cannot rebuild
 # On some nets the global routes that the router rebuilds from the detailed
 # wires reach only part of the pins, and buffering there stops the repair
 # with RSZ-0074. Such a net is set dont_touch and the repair run again.
-proc repair {args} {
+proc repair_held {command args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {repair_timing {*}$args} message]
+    set failed [catch {$command {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
     if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name]} { error $message }
@@ -53,16 +53,21 @@ proc repair {args} {
   }
 }
 
-# Print setup at the slow corner and hold at the fast corner
+proc repair {args} { repair_held repair_timing {*}$args }
+
+# Print setup at the slow corner, hold at the fast corner and the pins
+# over Liberty's slew and capacitance limits at any corner
 proc report_round {label} {
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
   set setup_count [sta::endpoint_violation_count max]
   set hold_wns [sta::worst_slack -min]
   set hold_count [sta::endpoint_violation_count min]
-  puts [format "Round %-22s setup WNS %7.1f ps  TNS %9.1f ps  %4d endpoints   hold WNS %6.1f ps  %4d endpoints" \
-    $label $setup_wns $setup_tns $setup_count $hold_wns $hold_count]
-  return [list $setup_wns $hold_wns]
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  puts [format "Round %-22s setup WNS %7.1f ps  TNS %9.1f ps  %4d endpoints   hold WNS %6.1f ps  %4d endpoints   slew %3d pins  cap %3d pins" \
+    $label $setup_wns $setup_tns $setup_count $hold_wns $hold_count $slew_count $cap_count]
+  return [list $setup_wns $hold_wns [expr {$slew_count + $cap_count}]]
 }
 
 # Check that the clock network stayed as built, apart from the leaf split
@@ -102,7 +107,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $spef_file
-lassign [report_round "0 (routed)"] setup_wns hold_wns
+lassign [report_round "0 (routed)"] setup_wns hold_wns electrical_count
+if {$electrical_count > 0} { report_check_types -max_slew -max_capacitance -violators }
 
 # Keep the clock network as built
 set clock_cells {}
@@ -146,8 +152,8 @@ set rounds $::env(POST_ROUTE_REPAIR_ROUNDS)
 set total_added 0
 set total_resized 0
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$setup_wns >= 0 && $hold_wns >= 0 && [llength $::clock_split_plan] == 0 && !$pin_net_reroute} {
-    puts "Setup and hold are met, no further round"
+  if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical_count == 0 && [llength $::clock_split_plan] == 0 && !$pin_net_reroute} {
+    puts "Setup, hold, slew and capacitance are met, no further round"
     break
   }
 
@@ -170,6 +176,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # routed cells. The incremental router is started first, because the
   # repair's own updates of the routes crash without it.
   global_route -start_incremental
+
+  # Repair slew and capacitance first, within a margin
+  # The repair at global route leaves pins over Liberty's 320 ps once the
+  # wires are extracted, so the routed database is repaired on its own
+  # parasitics, with a margin for the estimate of the new wires.
+  repair_held repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) \
+    -cap_margin $::env(POST_ROUTE_CAP_MARGIN) -verbose
+  report_round "$round (slew, estimate)"
 
   repair -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
@@ -308,7 +322,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
   set spef_file [extract $::env(RESULTS_DIR)/5_4_route_repair.odb round$round]
   read_parasitics $spef_file
-  lassign [report_round "$round (routed)"] setup_wns hold_wns
+  lassign [report_round "$round (routed)"] setup_wns hold_wns electrical_count
+  if {$electrical_count > 0} { report_check_types -max_slew -max_capacitance -violators }
 
   # Choose the clock leaves still over the slew threshold
   set ::clock_split_plan [plan_clock_split [measure_clock_slew $::env(RESULTS_DIR)/5_4_route_repair.odb $spef_file round$round]]

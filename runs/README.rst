@@ -42,6 +42,7 @@ route_spread               global route        +42.3      0           +13.7     
 route_spread               detailed route      not timed  not timed   not timed  0          3,249  stopped
 route_padding              global route        +0.7       0           +11.9      0          none   not measured
 route_padding              routed, extracted   -25.0      -961        +0.8       0          5      not measured
+route_padding              routed, repaired    +4.7       0           0.0        0          0      6,879
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -83,6 +84,5 @@ after the clock tree), ``congestion_grt.txt`` (the converged global route of
 use of the routed database is drawn in ``doc/images/panaro_l1d_congestion.png``
 (busiest layer of each 4.32 um tile, white to red at full use).
 
-``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_first``, written by ``make signoff SIGNOFF_ARGS=--record``; the
+``signoff.csv`` holds the main figures of the latest recorded sign-off run, written by ``make signoff SIGNOFF_ARGS=--record``; the
 sign-off command compares later runs with it.

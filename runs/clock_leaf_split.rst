@@ -125,16 +125,23 @@ and after the split, and it failed on two bad inputs made by hand::
    moving clkload178/A from clknet_2_1__leaf_u_reg_port.g_counter\[6\].counter_clk to clk_split_24 by hand
    check on the moved pin: FAIL as it must: pins of clock net clknet_2_1__leaf_u_reg_port.g_counter\[6\].counter_clk were changed
 
+The routed stage
+----------------
+
+``make route-repair`` on ``route_padding`` then ran with the split after
+the repair (see ``route_padding.rst``). Its one round split 7 leaves and
+added 10 clock buffers, and after the incremental detailed route and a new
+extraction the worst register clock slew at TT read 51.6 ps with no pin
+over 52 ps. Routed setup at SS was +4.7 ps and hold at FF 0.0 ps. The
+project's clock script passed on the routed database (insertion 340.6 ps at
+SS, skew 61.9 ps at SS and 62.9 ps at FF), and sign-off's clock check passed
+on it.
+
 Not run
 -------
 
-``make route-repair`` was not run with the split, so the stage's rounds,
-its cells added and its routed setup and hold with the split are not known.
-The TT slew after a routed and extracted split is not known either. The
-routed figure above is the base, before any split. The re-split in the
-second round, the placement estimate of the edited nets during the repair
-and the stage's handling of new nets by the incremental router and the
-detailed route were not run. Sign-off was not run.
+The re-split in a second round was not needed on that run and was not
+exercised on a routed database.
 
 On the global route, the near group of a leaf whose driver stands far from
 all of its registers stays over the threshold after one split. This is left

@@ -124,13 +124,46 @@ balance step added 551 delay buffers against 59 in ``route_spread``. The
 padding moves the clock buffers of the way capture trees away from the spots
 that the script gives them, which was not analysed further.
 
-Not run
--------
+The routed result
+-----------------
 
-When this record was written the post-route stage was running again with
-both changes. Its routed result, the finishing stage and sign-off on
-``route_padding`` were not yet reached. The padding
-also cost setup at global route, where the repair reached +0.7 ps instead of
-the 45 ps margin. The trunk rule still reaches the pin net at the clock tree
-stage, so the markers at the pin are made by every detailed route and
-removed by the post-route stage.
+The fourth attempt of the post-route stage, with the pin net routed again
+and the split after the repair, ran one round to its end:
+
+==============================  =============================================
+Step                            Result
+==============================  =============================================
+repair on the base extraction   15 cells resized, 3 hold buffers added
+clock leaf split                7 leaves split, 10 clock buffers added
+incremental detailed route      from 1,083 markers to 0
+routed, extracted               setup at SS +4.7 ps, hold at FF 0.0 ps
+clock slew at TT                worst 51.6 ps, no pin over 52 ps
+==============================  =============================================
+
+The finishing stage and the sign-off command then ran on this database
+(``signoff run signoff/panaro_l1d.toml -j 12 --record``). The verdict was
+SIGNOFF OPEN with 27 checks passed and only the electrical check open:
+
+==============================  =============================================
+Figure                          Value
+==============================  =============================================
+setup slack                     +4.74 ps
+hold slack                      +1.16 ps
+cell area                       6,879 um2
+wire length                     789,010 um
+power                           109.66 mW (estimate, typical SRAM views)
+slew over 320 ps                41 pins at SS, 24 at TT, 25 at FF; worst
+                                345.9 ps at SS on ``place15344/A`` and
+                                347.4 ps at FF on ``_37733_/B``
+==============================  =============================================
+
+The post-route stage repaired timing but not slew, and the repair at global
+route ran without a slew margin, so the pins that extraction reads over the
+limit stay there. The project's clock script on the routed database passed:
+insertion 340.6 ps at SS and 260.0 ps at FF, skew 61.9 ps at SS and 62.9 ps
+at FF, SLVT share 11.6%. On the tree stage's database (placement
+parasitics) it still reads 372.1 ps at SS, as given above.
+
+The trunk rule still reaches the pin net at the clock tree stage, so the
+markers at the pin are made by every detailed route and removed by the
+post-route stage.
