@@ -141,7 +141,20 @@ export POST_ROUTE_SLEW_MARGIN = 10
 export POST_ROUTE_CAP_MARGIN = 10
 export POST_ROUTE_SETUP_MARGIN = 5
 export POST_ROUTE_HOLD_MARGIN = 3
-export POST_ROUTE_END_ITERATION = 20
+# Iterations of the incremental detailed route, and the routes again of the
+# nets at the markers that it leaves. With 20 iterations and no such route,
+# the first round after the slew margins stalled at 16 markers in a 3 um spot
+# at the south channel mouth of ways 2 and 3 (96 to 100, 87 to 91 um), where
+# the base route had left 10; with 64 it still held 2 after 44 iterations.
+export POST_ROUTE_END_ITERATION = 30
+export POST_ROUTE_MARKER_RETRIES = 1
+# Logic cells within this distance of a marker of the route, in um, are
+# padded by this many sites each side and legalized again in the first
+# round. Routing the nets at the markers again left 4 shorts on M2 to M4 at
+# single pins of the spot. With 1.5 um, 105 cells moved and the route
+# diverged.
+export POST_ROUTE_SPREAD_MARGIN = 0.1
+export POST_ROUTE_SPREAD_PADDING = 2
 export POST_ROUTE_ACCESS_RETRIES = 3
 export POST_ROUTE_REPAIR_RETRIES = 20
 # Split every clock leaf with a pin over this slew at TT, in ps. It stands

@@ -97,6 +97,40 @@ proc check_clock_network {clock_cells clock_pins split} {
   }
 }
 
+# Logic cells around the markers that the detailed route left
+# The route's report gives each marker's box. Every placed cell within the
+# margin of a marker is returned, apart from the clock network's cells,
+# which stay where the tree put them.
+proc cells_near_markers {report margin clock_cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  if {![file exists $report]} { error "no detailed route report at $report" }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    }
+  }
+  close $file
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set bb [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bb xMax] > $x0 && [$bb xMin] < $x1 && [$bb yMax] > $y0 && [$bb yMin] < $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  puts "Markers of [file tail $report]: [llength $boxes], [llength $cells] logic cells within $margin um"
+  return $cells
+}
+
 # Time the routed database on its own extracted parasitics
 # The port delays count from the mean clock arrival, so the constraints are
 # read again once the clock nets carry extracted parasitics. Their output
@@ -205,6 +239,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
+  # Spread the logic cells around the route's markers in the first round
+  # They are padded and legalized again with the new cells, so that the
+  # incremental route finds room where the route of the base left markers.
+  set spread {}
+  if {$round == 1 && $::env(POST_ROUTE_SPREAD_MARGIN) > 0} {
+    set spread [cells_near_markers $::env(REPORTS_DIR)/5_route_drc.rpt $::env(POST_ROUTE_SPREAD_MARGIN) $clock_cells]
+    set_placement_padding -instances [lmap inst $spread { sta::find_instance [$inst getName] }] \
+      -left $::env(POST_ROUTE_SPREAD_PADDING) -right $::env(POST_ROUTE_SPREAD_PADDING)
+  }
+
   # Count the new and resized cells
   set added {}
   set resized {}
@@ -218,7 +262,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign [dict get $before_cells $name] master location status
     if {[[$inst getMaster] getName] ne $master} {
       lappend resized $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $spread} {
       lappend locked $inst
     }
   }
@@ -233,6 +277,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+  if {[llength $spread] > 0} {
+    set moved 0
+    foreach inst $spread {
+      if {[$inst getLocation] ne [lindex [dict get $before_cells [$inst getName]] 1]} { incr moved }
+    }
+    puts "Round $round: $moved of [llength $spread] cells near the markers moved"
+    set_placement_padding -instances [lmap inst $spread { sta::find_instance [$inst getName] }] -left 0 -right 0
+  }
 
   # Check that the clock network and the macros stayed
   check_clock_network $clock_cells $clock_pins $clock_split
@@ -287,6 +339,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # A pin that the router finds without an access point (DRT-1231) is on a
   # net beside the repair, often one that was not touched. Its wire is
   # cleared too and the route run again.
+  # Where the router ends with markers, the wires of every signal net named
+  # in them are cleared and those nets routed again, within a bound. The
+  # route of the first round after the slew margins kept 3 markers in the
+  # south channel mouth from iteration 22 on.
+  set marker_routes 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -295,10 +352,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
         -droute_end_iter $::env(POST_ROUTE_END_ITERATION) -verbose 1
     } message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0} break
+      if {$marker_routes >= $::env(POST_ROUTE_MARKER_RETRIES)} {
+        error "detailed route did not converge: $violations violations after $marker_routes routes of the nets at the markers"
+      }
+      incr marker_routes
+      set file [open $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]
+      set report [read $file]
+      close $file
+      file copy -force $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt $::env(REPORTS_DIR)/5_4_route_repair_drc_$round.$marker_routes.rpt
+      set marker_nets {}
+      foreach {line name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set marker_nets $name $net
+      }
+      if {[dict size $marker_nets] == 0} {
+        error "detailed route did not converge: $violations violations on supply nets alone"
+      }
+      dict for {name net} $marker_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "Round $round: $violations markers left, wires of [dict size $marker_nets] nets at them cleared: [dict keys $marker_nets]"
+      continue
+    }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![string match "*DRT-1231*" $message$log] || [llength $pins] == 0} { error $message }
-    if {$attempt > $::env(POST_ROUTE_ACCESS_RETRIES)} { error "pins still without access point after $attempt routes" }
+    if {$attempt > $::env(POST_ROUTE_ACCESS_RETRIES) + $marker_routes} { error "pins still without access point after $attempt routes" }
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "pin $pin without access point not found" }
@@ -306,10 +388,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       puts "Round $round: $pin has no access point, wire of [[$iterm getNet] getName] cleared"
     }
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    error "detailed route did not converge: $violations violations after $::env(POST_ROUTE_END_ITERATION) iterations"
   }
   if {![design_is_routed]} { error "nets are left unrouted" }
 
