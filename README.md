@@ -11,7 +11,8 @@ on the run.
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of run `route_scan_en` (flow of commit 137ef3e), 259.5 x
+*Routed layout of run `route_padding` (flow of commit 76a7923, finished
+database of commit 3323e23), 259.5 x
 228.2 um core: data macros (blue) in mirrored pairs along the north and south
 edges, tag banks in a column and the page-number macro at the east end of the
 center band, registers green, other cells grey, clock buffers and gates red
@@ -20,61 +21,64 @@ corner to the root at the die center.*
 
 ## Status
 
+The block is not signed off, in either revision, and release 1.0 is not
+made.
 
-Latest: `signoff run signoff/panaro_l1d.toml` on `route_padding` (flow of
-commit 76a7923 with its two fixes, finished database of commit 3323e23)
-gave SIGNOFF OPEN: 27 groups pass, including setup (+4.7 ps at SS), hold
-(+1.2 ps at FF), clocks, routing, DRC, LVS, IR and the rtl check, and
-`electrical` stays open on 41 pins over the 320 ps slew limit at SS (worst
-345.9 ps), listed in [signoff/pending](signoff/pending). The project's clock
-script passes on it (insertion 340.6 ps and skew 61.9 ps at SS, skew 62.9 ps
-at FF). The ECO revision has not yet been applied to this base, and the
-sections below predate this run.
+Best result: `signoff run signoff/panaro_l1d.toml` on the layout of run
+`route_padding` (flow of commit 76a7923 with its two fixes, finished
+database of commit 3323e23) gave SIGNOFF OPEN. 27 groups pass, among them
+setup (+4.7 ps at SS), hold (+1.2 ps at FF), clocks, routing (0 router
+markers), DRC, LVS, IR and the rtl check. One group is open: `electrical`,
+on 41 pins over Liberty's 320 ps slew limit at SS (worst 345.9 ps), 24 at
+TT and 25 at FF, listed in [signoff/pending](signoff/pending). The project's
+clock script passes on that layout (insertion 340.6 ps at SS, skew 61.9 ps at
+SS and 62.9 ps at FF, SLVT share 11.6%). `make signoff` as one command (both
+revisions with the project's own checks) has not been run on it, and
+runs/signoff.csv holds that sign-off run's figures
+([runs/route_padding.rst](runs/route_padding.rst)).
 
-The block is not signed off, in either revision.
+Open, and the next step: the fix of the slew miss. The repair at global
+route now keeps a 10% slew and capacitance margin, and the post-route stage
+repairs slew on the routed database's extraction. On the run `route_slew`
+(flow of commit 3fc39c6 onward, rebuilt from synthesis) this took the pins
+over 320 ps on the routed base from 41 to 11, and the stage's repair left
+setup at +5.5 ps and hold at +4.0 ps on its estimate. The stage's
+incremental detailed route then did not reach 0 markers in a 3 um spot at
+the south channel mouth between the data macros of ways 2 and 3, where the
+south-west clock tap, the trees of the large gates and the balance buffers
+stand among the data select cells: more iterations, routing the nets at the
+markers again and spreading the cells near them each left 2 to 16 markers
+([runs/route_slew.rst](runs/route_slew.rst)). The cause is the placement
+at that mouth, and the fix belongs in placement or in the clock tree's
+buffer spots, with a full run after it.
+
+The ECO revision (patches in `eco/`, the ECO script `flow/eco_apply.tcl`,
+`signoff/panaro_l1d_eco.toml`) has been applied and checked only on older
+base layouts (`route_first` and `route_scan_en`), whose misses it carries
+([runs/eco_first.rst](runs/eco_first.rst)). It has not been applied to
+`route_padding`, and `make handoff` has not been run on a layout that signs
+off.
 
 Closed: the specification and its review table, the two protocol models, the
 reference model, the RTL of every unit (frozen, see below), the
 self-checking testbench (twelve runs, with coverage and mutants in CI), the
 four-state reset check, the constraints of both modes, the flow from
-synthesis to GDS with its scan, clock tree, routing and hand-off steps, the
-ECO revision's RTL and bench patches, its ECO script on the routed base
-database and its sign-off configuration, and the floorplan, scan and
-constraint checks in CI. The post-route repair stage is written but has not
-yet completed on a routed run.
+synthesis to GDS with its scan, clock tree, routing, post-route repair and
+hand-off steps, the ECO revision's RTL and bench patches, its ECO script and
+its sign-off configuration, and the floorplan, scan and constraint checks in
+CI. Each class of miss of the first routed layout (`route_first`, SIGNOFF
+FAIL) was worked at its cause:
 
-Open: `make signoff` has run once, on the first routed layout (`route_first`),
-with SIGNOFF FAIL on two DRC markers at the clock root and the misses listed
-in [signoff/pending](signoff/pending). Each class of miss has since been
-worked at its cause, and each fix was judged up to global route:
-
-| Class | Change | Judged on |
+| Class | Change | Result |
 | --- | --- | --- |
-| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair after detailed routing as its own stage | `setup_rc`, `route_closure` (+45.3 ps at global route), `route_repair` (+5.2 ps estimate on `route_first`, its ECO route unfinished) |
-| Hold at FF | chains restitched by clock arrival after the tree, hold repair at global route within a 3% cap | `scan_restitch`, `route_closure` (hold buffers 7,906 to 4,726 at the tree, +15.0 ps at global route) |
-| Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | `route_scan_en` (routed) |
-| Clock tree | trees behind the large gates built by location, trunk rule at three times the minimum width | `cts_leaves` (26 pins behind the small gates still over 60 ps at TT) |
-| Static IR drop | grid rebuilt over the tag column, bumps above it | `ir_grid` (1.15% VDD, 0.97% VSS on the wiring of `route_first`, estimate) |
-| RTL check | synthesis without state recoding | `route_scan_en` (two flip-flops kept) |
+| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +4.7 ps at sign-off on `route_padding` |
+| Hold at FF | WNS >= 0 | +1.2 ps routed (met); -9.5 ps on the first layout | route_padding (sign-off); route_first (sign-off) | -9.3 ps routed, the same 18 scan inputs | eco_first on route_first |
+| Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | no longer among the slew pins on `route_padding` |
+| Clock tree | trees behind the large gates built by location, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks pass, clock script passes on `route_padding` |
+| Static IR drop | at most 2% per rail | pass (estimate) | route_padding (sign-off) | not run | |
+| RTL check | synthesis without state recoding | sign-off rtl passes on `route_padding` |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
-
-The closing run `route_closure` (flow of commit d0825e7) took all of these
-but its detailed route did not converge at the mouth of a south pin channel.
-Spreading the way select cells did not cure it (`route_spread`, 3,249
-markers after five iterations): the buffers added by the tree and the hold
-repair filled the channel mouths to 83%. With one site of padding beside
-every cell, the run `route_padding` (flow of commit 3602c67) routed to five
-markers, four of them on the clock pin's own net, and timed at -25.0 ps of
-setup at SS and +0.8 ps of hold at FF on its extraction
-([runs/route_padding.rst](runs/route_padding.rst)). The post-route stage
-then sized 15 cells and added 3 hold buffers (+5.0 ps estimate), but its
-route kept the four markers at the clock pin. The stage now routes that net
-at the default width and splits the clock leaves over 52 ps at TT; its run
-with both changes, the finishing stage and sign-off on `route_padding` had
-not ended at the commit of this README. The ECO revision has been applied to
-older base layouts only (`route_first` and `route_scan_en`), so its figures
-carry their base's misses ([runs/eco_first.rst](runs/eco_first.rst)). The
-release waits for a closing run that signs off.
+| Slew at every corner | 10% margin at global route, slew repair after routing | open: 11 pins on `route_slew`'s routed base, its post-route route not converged |
 
 RTL freeze: the RTL is frozen at commit 18769c2, together with the outline
 (`DIE_AREA` and `CORE_AREA` in `flow/config.mk`), with one change since:
@@ -91,21 +95,22 @@ drop and the power rest on the SRAMs' typical-only views and are estimates.
 | Load bandwidth | 16 bytes per cycle | 16.0 | bench `test=workload`, d577e10 | 16.0 | ECO bench `test=workload`, d577e10 with `eco/` |
 | Store rate | 0.5 per cycle | 0.5 | same | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | same | 4 | same |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | -43.4 ps routed, 132 endpoints; -25.0 ps routed, 77 endpoints, before the post-route stage | route_first (sign-off), 387e2d4; route_padding (stage's extraction), 3602c67 | -43.3 ps routed, 133 endpoints | eco_first on route_first (sign-off) |
-| Hold at FF | WNS >= 0 | -9.5 ps routed, 18 scan inputs; +0.8 ps routed, before the post-route stage | route_first (sign-off); route_padding (stage's extraction) | -9.3 ps routed, the same 18 scan inputs | eco_first on route_first |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +4.7 ps routed (met); -43.4 ps on the first layout | route_padding (sign-off), database of 3323e23; route_first (sign-off), 387e2d4 | -43.3 ps routed, 133 endpoints | eco_first on route_first (sign-off) |
+| Hold at FF | WNS >= 0 | +1.2 ps routed (met); -9.5 ps on the first layout | route_padding (sign-off); route_first (sign-off) | -9.3 ps routed, the same 18 scan inputs | eco_first on route_first |
 | Hold loop slack at SS | positive, 100 ps kept for the ECO | +333.0 ps routed; +366.8 ps placed | route_first; route_closure | +334.3 ps routed | eco_first on route_first |
-| Clock insertion delay | at most 350 ps | 354.2 ps at SS routed; 340.9 ps at global route; 372.1 ps at the tree stage | route_first; cts_leaves; route_padding | not measured | |
-| Clock skew, all sinks | at most 80 ps | 84.0 ps at FF routed; 76.6 ps SS, 66.7 ps FF at global route | route_first; cts_leaves | not measured | |
-| Clock slew at TT | at most 60 ps | 151.9 ps routed; 91.9 ps at global route | route_first; cts_leaves | 152.3 ps routed | eco_first on route_first |
-| SLVT share of cells | at most 28% | 9.1% routed; 8.9% at the tree | route_first; cts_leaves | | |
+| Clock insertion delay | at most 350 ps | 340.6 ps at SS, 260.0 ps at FF routed (met); 372.1 ps at the tree stage | route_padding (clock script on the finished database) | not measured | |
+| Clock skew, all sinks | at most 80 ps | 61.9 ps at SS, 62.9 ps at FF routed (met) | route_padding (clock script) | not measured | |
+| Clock slew at TT | at most 60 ps | 51.6 ps routed (met; sign-off clocks pass) | route_padding (post-route stage and sign-off) | 152.3 ps routed | eco_first on route_first |
+| SLVT share of cells | at most 28% | 11.6% routed | route_padding (clock script) | | |
 | Outline | 263.584 x 232.434 um die | kept | every run (floorplan check) | kept | eco_first (frozen) |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers; 2,292 markers, not converged; 5 markers, 4 of them at the clock pin | route_first, route_scan_en; route_closure; route_padding | 0 markers | eco_first on route_first and on route_scan_en |
-| DRC | no marker beyond a stock block's | 2 markers of M6.W.3 at the clock root | route_first (sign-off) | not run | |
-| LVS | clean | pass | route_first (sign-off) | not run | |
-| Static IR drop | at most 2% per rail | 4.76% VDD, 4.95% VSS; 1.15% VDD, 0.97% VSS with the new grid | route_first (sign-off); ir_grid | not run | |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met); 2 to 16 markers left at a channel mouth, not converged | route_padding (sign-off); route_slew (post-route stage) | 0 markers | eco_first on route_first and on route_scan_en |
+| DRC | no marker beyond a stock block's | pass | route_padding (sign-off) | not run | |
+| LVS | clean | pass | route_padding (sign-off) | not run | |
+| Static IR drop | at most 2% per rail | pass (estimate) | route_padding (sign-off) | not run | |
 | ECO size | at most 200 cells added, 400 moved | | | 12 added, 0 moved | eco_first on route_first and on route_scan_en (sign-off frozen) |
 | ECO equivalence | proved | | | pass on route_first; fails on route_scan_en, whose base predates d577e10 | eco_first |
-| Power | none set | 109.3 mW, 97.9 mW in the macros | route_first (sign-off) | not run | |
+| Power | none set | 109.66 mW (estimate) | route_padding (sign-off) | not run | |
+| Slew, capacitance, fanout | Liberty's limits at every corner | 41 pins over 320 ps at SS, 24 at TT, 25 at FF (open); 11 at SS on the routed base with the margins | route_padding (sign-off); route_slew (post-route stage's extraction) | not run | |
 | Scan chains | 16, flushed | 16 chains, 8,115 flip-flops, shift passes | route_first (scan shift) | 16 chains, 8,116 flip-flops, shift passes | eco_first on route_first |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
@@ -119,8 +124,10 @@ revision a held miss may read again before the last beat and be held again,
 so fills under a miss take a few cycles longer, and its new flip-flop
 `u_array_ctrl.p3_fill_active` has no reset. The ECO uses one new flip-flop,
 not the two of the requirements' estimate, since the second would duplicate
-an existing register. Clock slew at TT behind the small clock gates is still
-over its limit on global-route parasitics.
+an existing register. The clock slew at TT meets its limit on the routed
+layout only after the post-route stage splits the leaves behind the small
+clock gates; on `route_slew`'s routed base, before the split, 34 clock pins
+read over 52 ps and the worst 81.0 ps.
 
 ## Using it
 
