@@ -43,6 +43,9 @@ route_spread               detailed route      not timed  not timed   not timed 
 route_padding              global route        +0.7       0           +11.9      0          none   not measured
 route_padding              routed, extracted   -25.0      -961        +0.8       0          5      not measured
 route_padding              routed, repaired    +4.7       0           0.0        0          0      6,879
+route_slew                 global route        +45.2      0           +11.9      0          none   not measured
+route_slew                 routed, extracted   -24.3      -210        -5.6       0          14     not measured
+route_slew                 post-route route    +5.5 est.  0           +4.0 est.  0          2-16   stopped
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -74,6 +77,8 @@ The records:
   route and the way select move
 - ``eco_first.rst``: the ECO revision applied to the first routed layout, and the failing
   bench draw after a core reset
+- ``route_slew.rst``: slew margins at global route and after routing, and the post-route
+  route that did not converge at a channel mouth
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 

@@ -73,11 +73,11 @@ Attempt                                    Result
 2: 64 iterations                           4 markers at iteration 20, 3 at 28, 2 from 39 on;
                                            stopped after 44 iterations
 3: cells near the markers spread           not kept: the 165 logic cells within 1.5 um of the
-   (padding of two sites, legalized again)  base's markers were padded and 105 of them moved,
+   (two sites of padding, legalized)       base's markers were padded and 105 of them moved,
                                            443 nets were cleared, and the route rose from
                                            18,967 to 23,121 markers by its third iteration
 4: 30 iterations, then the nets at the     4 markers after 30 iterations; the wires of the 7 signal
-   markers cleared and routed again         nets at them were cleared and routed again (190, 53,
+   markers cleared and routed again        nets at them were cleared and routed again (190, 53,
                                            24, 20, ... markers) back to 4 after 20 more
                                            iterations; stopped
 5: 0.1 um around the base's markers        see below
