@@ -150,10 +150,11 @@ export POST_ROUTE_END_ITERATION = 30
 export POST_ROUTE_MARKER_RETRIES = 1
 # Logic cells within this distance of a marker of the route, in um, are
 # padded by this many sites each side and legalized again in the first
-# round. Routing the nets at the markers again left 4 shorts on M2 to M4 at
-# single pins of the spot. With 1.5 um, 105 cells moved and the route
-# diverged.
-export POST_ROUTE_SPREAD_MARGIN = 0.1
+# round; 0 leaves them. Routing the nets at the markers again left 4 shorts
+# on M2 to M4 at single pins of the spot. With 1.5 um, 105 cells moved and
+# the route diverged; with 0.1 um, 3 cells moved and the route began at
+# 4,451 markers instead of 1,540, so the spread is off.
+export POST_ROUTE_SPREAD_MARGIN = 0
 export POST_ROUTE_SPREAD_PADDING = 2
 export POST_ROUTE_ACCESS_RETRIES = 3
 export POST_ROUTE_REPAIR_RETRIES = 20

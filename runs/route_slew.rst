@@ -80,7 +80,9 @@ Attempt                                    Result
    markers cleared and routed again        nets at them were cleared and routed again (190, 53,
                                            24, 20, ... markers) back to 4 after 20 more
                                            iterations; stopped
-5: 0.1 um around the base's markers        see below
+5: 0.1 um around the base's markers        3 of the 17 cells moved and 132 nets were cleared;
+                                           the route began at 4,451 markers and stood at 432
+                                           after 13 iterations; stopped
    spread, 30 iterations, one route again
    of the nets at the markers
 =========================================  =====================================================
@@ -95,7 +97,28 @@ markers that stayed in attempt 4 were shorts, each at one pin::
    Short  VSS / net12795         M4  (99.500, 89.628) - (99.604, 89.640)
 
 The second of them is the short that ``route_padding`` also left at
-(98.6, 90.6) um. Attempt 5 pads the logic cells that touch the base's
-markers (0.1 um around them, about 17 cells, clock cells excepted) by two
-sites and legalizes them again with the new cells, so that only those
-cells move.
+(98.6, 90.6) um. Attempt 5 padded the logic cells that touch the base's
+markers (0.1 um around them, 17 cells, clock cells excepted) by two sites
+and legalized them again with the new cells. A moved cell lands under the
+wires of nets that are not cleared, so even three moved cells gave the
+route thousands of markers to work off, as the 105 of attempt 3 did.
+
+Cause and next step
+-------------------
+
+The spot is made at placement and in the clock tree, not by the repair:
+``route_padding`` left a short at the same place, and the base route of
+this run left 10 markers there before the stage changed anything. The
+balance step of ``flow/cts_finish.tcl`` inserts each delay buffer on an
+early leaf with ``insert_buffer -net``, which puts it at the leaf's driver;
+23 of the 551 delay buffers stand within 5 um of a tap and 74 within
+10 um, and the taps stand at the channel mouths. The next run should place
+the delay buffers at their leaves' sinks (``insert_buffer -location``) and
+keep the mouths below the placement density of the rest of the core, then
+be judged at detailed route before the post-route stage.
+
+The flow as committed keeps 30 iterations and one route again of the nets
+at the markers (attempt 4), and leaves the spread off
+(``POST_ROUTE_SPREAD_MARGIN = 0``), since it made the route worse. None of
+these closed the spot. ``make route-repair`` on this run stops with the route's marker
+count, as it must, and the finishing stage and sign-off were not reached.

@@ -46,11 +46,15 @@ setup at +5.5 ps and hold at +4.0 ps on its estimate. The stage's
 incremental detailed route then did not reach 0 markers in a 3 um spot at
 the south channel mouth between the data macros of ways 2 and 3, where the
 south-west clock tap, the trees of the large gates and the balance buffers
-stand among the data select cells: more iterations, routing the nets at the
-markers again and spreading the cells near them each left 2 to 16 markers
-([runs/route_slew.rst](runs/route_slew.rst)). The cause is the placement
-at that mouth, and the fix belongs in placement or in the clock tree's
-buffer spots, with a full run after it.
+stand among the data select cells. More iterations and routing the nets at
+the markers again each left 2 to 16 markers, and spreading the cells near
+them made the route worse ([runs/route_slew.rst](runs/route_slew.rst)).
+`make route-repair` on that run stops on the marker count, so its finishing
+stage and sign-off were not reached. The cause is the placement at that
+mouth: the tree's balance step puts each delay buffer at its leaf's driver,
+so 74 of the 551 stand within 10 um of a tap. The fix belongs in the clock
+tree's buffer spots and the mouths' placement density, with a full run after
+it.
 
 The ECO revision (patches in `eco/`, the ECO script `flow/eco_apply.tcl`,
 `signoff/panaro_l1d_eco.toml`) has been applied and checked only on older
@@ -78,7 +82,7 @@ FAIL) was worked at its cause:
 | Static IR drop | at most 2% per rail | pass (estimate) | route_padding (sign-off) | not run | |
 | RTL check | synthesis without state recoding | sign-off rtl passes on `route_padding` |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
-| Slew at every corner | 10% margin at global route, slew repair after routing | open: 11 pins on `route_slew`'s routed base, its post-route route not converged |
+| Slew at every corner | 10% margin at global route, slew repair after routing | open: 11 pins on `route_slew`'s routed base; its post-route route did not converge |
 
 RTL freeze: the RTL is frozen at commit 18769c2, together with the outline
 (`DIE_AREA` and `CORE_AREA` in `flow/config.mk`), with one change since:
