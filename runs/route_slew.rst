@@ -106,16 +106,23 @@ route thousands of markers to work off, as the 105 of attempt 3 did.
 Cause and next step
 -------------------
 
-The spot is made at placement and in the clock tree, not by the repair:
-``route_padding`` left a short at the same place, and the base route of
-this run left 10 markers there before the stage changed anything. The
-balance step of ``flow/cts_finish.tcl`` inserts each delay buffer on an
-early leaf with ``insert_buffer -net``, which puts it at the leaf's driver;
-23 of the 551 delay buffers stand within 5 um of a tap and 74 within
-10 um, and the taps stand at the channel mouths. The next run should place
-the delay buffers at their leaves' sinks (``insert_buffer -location``) and
-keep the mouths below the placement density of the rest of the core, then
-be judged at detailed route before the post-route stage.
+The spot is made before the repair: ``route_padding`` left a short at the
+same place, and the base route of this run left 10 markers there before
+the stage changed anything. The balance step of ``flow/cts_finish.tcl``
+inserts each delay buffer on an early leaf at the leaf's driver, and 23 of
+the 551 delay buffers stand within 5 um of a tap and 74 within 10 um, the
+taps standing at the channel mouths. A scratch run of the tree stage with
+each delay buffer placed at the center of its leaf's sinks
+(``insert_buffer -location``) gave 548 delay buffers, 72 of them within
+10 um of a tap, and the same 79.5% of the free area in the 8 um square at
+the spot, so that was not the cause and the change was dropped before
+global route. The leaves there serve registers that stand at the mouth
+themselves (write-back, fill and store data beside their select cells), so
+the next run should lower the placement density at the channel mouths, or
+give those registers and their select cells room beside the mouth above
+the macros, where the 8 um squares to the west and east hold 41% and 48%
+of their free area, and judge it at detailed route before the post-route
+stage.
 
 The flow as committed keeps 30 iterations and one route again of the nets
 at the markers (attempt 4), and leaves the spread off

@@ -50,11 +50,11 @@ stand among the data select cells. More iterations and routing the nets at
 the markers again each left 2 to 16 markers, and spreading the cells near
 them made the route worse ([runs/route_slew.rst](runs/route_slew.rst)).
 `make route-repair` on that run stops on the marker count, so its finishing
-stage and sign-off were not reached. The cause is the placement at that
-mouth: the tree's balance step puts each delay buffer at its leaf's driver,
-so 74 of the 551 stand within 10 um of a tap. The fix belongs in the clock
-tree's buffer spots and the mouths' placement density, with a full run after
-it.
+stage and sign-off were not reached. The spot is made by placement: the
+base route left 10 markers there before any repair, and moving the tree's
+balance buffers to their sinks did not lower its density (79.5% of the free
+area). The fix belongs in the placement density at the channel mouths, with
+a full run after it.
 
 The ECO revision (patches in `eco/`, the ECO script `flow/eco_apply.tcl`,
 `signoff/panaro_l1d_eco.toml`) has been applied and checked only on older
