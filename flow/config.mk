@@ -100,6 +100,12 @@ export CLOCK_GATE_DRIVER_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_GATES_PER_DRIVER = 14
 export CLOCK_LARGE_GATE_SINKS = 100
 export CLOCK_LARGE_GATES_PER_TAP = 16
+# Each tap stands this far (um) beyond the edge of its channel's mouth toward
+# the root, and the large gates take slots in rows of this many columns at this
+# pitch (um) from the tap toward the root.
+export CLOCK_TAP_MOUTH_OFFSET = 3.0
+export CLOCK_LARGE_GATE_COLUMNS = 4
+export CLOCK_LARGE_GATE_PITCH = 4.0
 # Trees behind the large gates, leaf radius in um from the leaf center
 export CLOCK_GATE_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_BRANCH_CELL = BUFx12f_ASAP7_75t_SL

@@ -65,7 +65,7 @@ for {set index 1} {$index < [llength $south_edges]} {incr index} {
   set gap_left [lindex $south_edges [expr {$index - 1}] 1]
   set gap_right [lindex $south_edges $index 0]
   if {$gap_right - $gap_left > 5.0 && $gap_right - $gap_left < 20.0} {
-    lappend channels [expr {($gap_left + $gap_right) / 2.0}]
+    lappend channels [list $gap_left $gap_right]
   }
 }
 set root_x [expr {($core_left + $core_right) / 2.0}]
@@ -158,18 +158,27 @@ foreach inst [$block getInsts] {
 }
 
 # Branch the spine along the band to a tap for each quadrant
-# The quadrant centers lie on the data macros, so each tap stands at the
+# The quadrant centers lie on the data macros, so each tap stands beside the
 # mouth of the pin channel nearest the root on its side, just inside the row
-# edge that it faces. A tap feeds the root of its quadrant's register tree and
-# the drivers of its small gates.
+# edge that it faces. It stands over the corner of the macro on the root's
+# side of the mouth, not in the mouth itself: there the channel's wires enter
+# the band, and with the tap and the large gates' cluster in the mouth the cells
+# there filled 79% of an 8 um square after the tree, and the detailed router
+# did not converge on it (run route_slew). A tap feeds the root of its
+# quadrant's register tree and the drivers of its small gates.
+set tap_offset $::env(CLOCK_TAP_MOUTH_OFFSET)
 set west_channels {}
 set east_channels {}
-foreach channel [lsort -real $channels] {
-  if {$channel < $root_x} { lappend west_channels $channel } else { lappend east_channels $channel }
+foreach channel [lsort -real -index 0 $channels] {
+  lassign $channel gap_left gap_right
+  if {($gap_left + $gap_right) / 2.0 < $root_x} { lappend west_channels $channel } else { lappend east_channels $channel }
 }
 if {[llength $west_channels] == 0 || [llength $east_channels] == 0} { error "found no pin channel on one side of the root" }
-set spine_x(west) [lindex $west_channels end]
-set spine_x(east) [lindex $east_channels 0]
+set spine_x(west) [expr {[lindex $west_channels end 1] + $tap_offset}]
+set spine_x(east) [expr {[lindex $east_channels 0 0] - $tap_offset}]
+# The direction from a tap toward the root along the band
+set toward_root_x(west) 1.0
+set toward_root_x(east) -1.0
 set tap_y(south) [expr {$band_bottom + $tap_inset}]
 set tap_y(north) [expr {$band_top - $tap_inset}]
 set tap_nets {}
@@ -181,7 +190,7 @@ foreach side {west east} {
     clock_buffer clk_tap_buf_$quadrant $clock_cell $spine_x($side) $tap_y($row) $root_net $tap_net
     dict set tap_nets $quadrant $tap_net
     set register_net [clock_net clk_registers_$quadrant]
-    clock_buffer clk_registers_buf_$quadrant $clock_cell [expr {$spine_x($side) + 2.0}] $tap_y($row) $tap_net $register_net
+    clock_buffer clk_registers_buf_$quadrant $clock_cell [expr {$spine_x($side) + 2.0 * $toward_root_x($side)}] $tap_y($row) $tap_net $register_net
     dict set register_nets $quadrant $register_net
     puts [format "  tap of the %s %s quadrant at (%.2f, %.2f)" $row $side $spine_x($side) $tap_y($row)]
   }
@@ -289,7 +298,7 @@ dict for {quadrant members} $large_gates {
   foreach group [clock_groups $members $large_gates_per_tap] {
     lassign $group x y part
     set large_gate_net [clock_net clk_large_gates_${quadrant}_$index]
-    clock_buffer clk_large_gates_buf_${quadrant}_$index $clock_cell [expr {$spine_x($side) - 2.0 * ($index + 1)}] $tap_y($row) $root_net $large_gate_net
+    clock_buffer clk_large_gates_buf_${quadrant}_$index $clock_cell [expr {$spine_x($side) + 2.0 * ($index + 2) * $toward_root_x($side)}] $tap_y($row) $root_net $large_gate_net
     foreach member $part {
       [lindex $member 0] connect $large_gate_net
     }
@@ -326,13 +335,19 @@ dict for {quadrant members} $large_gates {
     set gate [[lindex $member 0] getInst]
     set gated_net [[$gate findITerm GCLK] getNet]
 
-    # Stand the gate beside its tap, so that the tap's net stays short and
-    # the gate's own buffers drive the long wires
-    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] large_tap_x large_tap_y }
-    }
-    set toward_root [expr {$large_tap_y < $root_y * $dbu ? 1 : -1}]
-    $gate setLocation $large_tap_x [expr {$large_tap_y + $toward_root * round(1.5 * $dbu)}]
+    # Stand the gate near its tap, so that the tap's net stays short and the
+    # gate's own buffers drive the long wires. The gates of a quadrant and
+    # their tree buffers take slots on a grid that runs from the tap toward
+    # the root and into the band, a few to a row. Stacked on one spot beside
+    # the tap, the 16 gates of the south-west quadrant and their buffers made
+    # a column of 32 cells in the channel's mouth (run route_slew).
+    lassign [split $quadrant _] row side
+    set slot [expr {[info exists gate_slots($quadrant)] ? $gate_slots($quadrant) : 0}]
+    set gate_slots($quadrant) [expr {$slot + 1}]
+    set toward_root_y [expr {$row eq "south" ? 1 : -1}]
+    set slot_x [expr {$spine_x($side) + $toward_root_x($side) * (2.0 + ($slot % $::env(CLOCK_LARGE_GATE_COLUMNS)) * $::env(CLOCK_LARGE_GATE_PITCH))}]
+    set slot_y [expr {$tap_y($row) + $toward_root_y * (1.5 + ($slot / $::env(CLOCK_LARGE_GATE_COLUMNS)) * 4 * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu))}]
+    $gate setLocation [expr {round($slot_x * $dbu)}] [expr {round($slot_y * $dbu)}]
 
     # Group the registers into leaves of bounded size and radius
     set registers {}

@@ -34,6 +34,9 @@ set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax
 
 # Find the rows and the band between them from the data macros
 set way_rows {}
+array unset macro_spans
+set macro_spans(south) {}
+set macro_spans(north) {}
 set band_bottom 0
 set band_top [[$block getCoreArea] yMax]
 set rows_left [[$block getCoreArea] xMax]
@@ -42,6 +45,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   regexp {u_data_way\\?\[(\d+)\\?\]} [$inst getName] -> way
   set box [$inst getBBox]
+  lappend macro_spans([expr {[$box yMin] > $core_middle ? "north" : "south"}]) [list [$box xMin] [$box xMax]]
   if {[$box yMin] > $core_middle} {
     dict set way_rows $way 2
     set band_top [expr {min($band_top, [$box yMin])}]
@@ -86,13 +90,19 @@ while {[llength $front] > 0} {
 }
 
 # Move the cells fed by both rows out of the pin channels into the band
-# Keep their x, and spread them over several rows beside the band edge in the
-# order of their depth in the channel. Moved onto one row at the edge, they
-# filled the channel mouths to 77% and the detailed router did not converge
-# there.
+# Keep their order across the channel, and spread them over several rows
+# beside the band edge in the order of their depth in the channel. Moved onto
+# one row at the edge, they filled the channel mouths to 77% and the detailed
+# router did not converge there. Spread over 8 steps of 4 rows (2 to 10 um
+# from the edge) and kept at their x, 178 of them stood in one 8 um square at
+# the mouth of the south channel between ways 2 and 3 after placement (69%
+# full, 79% after the tree stage), where the detailed router did not converge
+# (run route_slew). Over 16 steps (to 18 um) and spread across the mouth as
+# below, that square was 52% full after placement and 67% after the tree
+# stage.
 set dbu [$block getDbUnitsPerMicron]
 set inset [expr {2 * $dbu}]
-set spread_steps 8
+set spread_steps 16
 set step [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set south {}
 set north {}
@@ -106,12 +116,37 @@ dict for {inst rows} $rows_of {
     lappend north [list $inst [expr {$y - $band_top}]]
   }
 }
+# The pin channels of each row, as the gaps of less than 20 um between macros
+set max_channel [expr {20 * $dbu}]
+foreach side {south north} {
+  set channels($side) {}
+  set spans [lsort -integer -index 0 $macro_spans($side)]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set gap_left [lindex $spans [expr {$index - 1}] 1]
+    set gap_right [lindex $spans $index 0]
+    if {$gap_right > $gap_left && $gap_right - $gap_left < $max_channel} {
+      lappend channels($side) [list $gap_left $gap_right]
+    }
+  }
+}
+# The cells of one channel also spread across its mouth: their distance from
+# the channel's center line grows by this factor, so that they stand over the
+# macros' corners beside the mouth too.
+set stretch 2.0
 set moved 0
 foreach side {south north} {
   set index 0
   foreach entry [lsort -integer -index 1 [set $side]] {
     set inst [lindex $entry 0]
     lassign [$inst getLocation] x y
+    foreach channel $channels($side) {
+      lassign $channel gap_left gap_right
+      if {$x >= $gap_left && $x <= $gap_right} {
+        set center [expr {($gap_left + $gap_right) / 2}]
+        set x [expr {round($center + $stretch * ($x - $center))}]
+        break
+      }
+    }
     set depth [expr {$inset + ($index % $spread_steps) * $step}]
     if {$side eq "south"} {
       $inst setLocation $x [expr {$band_bottom + $depth}]
