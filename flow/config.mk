@@ -154,6 +154,9 @@ export POST_ROUTE_HOLD_MARGIN = 3
 # the base route had left 10; with 64 it still held 2 after 44 iterations.
 export POST_ROUTE_END_ITERATION = 30
 export POST_ROUTE_MARKER_RETRIES = 1
+# Rounds up to this one route every net again from the guides; a later round
+# routes only its changed nets, and every net again if that ends with markers
+export POST_ROUTE_FULL_ROUTE_ROUNDS = 1
 # Logic cells within this distance of a marker of the route, in um, are
 # padded by this many sites each side and legalized again in the first
 # round; 0 leaves them. Routing the nets at the markers again left 4 shorts

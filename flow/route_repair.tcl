@@ -97,6 +97,47 @@ proc check_clock_network {clock_cells clock_pins split} {
   }
 }
 
+# Whether two masters share their outline, every pin shape and obstruction on
+# the routing and cut layers. A threshold-voltage swap keeps the layout of its
+# cell in the kit apart from the implant layers, so the swapped cell keeps its
+# place and the wires of its nets stay. With those nets cleared too, the
+# incremental route of route_mouth rerouted 256 nets, high-fanout select nets
+# among them, and stopped at 250 markers.
+proc same_footprint {old_name new_master} {
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {$old_master eq "NULL"} { return 0 }
+  if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} { return 0 }
+  foreach master [list $old_master $new_master] {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getType] ni {ROUTING CUT}} continue
+      lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend footprints [lsort $shapes]
+  }
+  return [expr {[lindex $footprints 0] eq [lindex $footprints 1]}]
+}
+
+# Clear the wires of every signal net, so that the router routes the whole
+# layout again from the global route's guides, which the incremental global
+# route has kept up to date
+proc clear_signal_wires {label} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "$label: wires of every signal net cleared ($count), route from the guides"
+}
+
 # Logic cells around the markers that the detailed route left
 # The route's report gives each marker's box. Every placed cell within the
 # margin of a marker is returned, apart from the clock network's cells,
@@ -252,6 +293,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Count the new and resized cells
   set added {}
   set resized {}
+  set swapped {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -262,12 +304,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign [dict get $before_cells $name] master location status
     if {[[$inst getMaster] getName] ne $master} {
       lappend resized $name
+      if {[same_footprint $master [$inst getMaster]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+        lappend swapped $name
+      }
     } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $spread} {
       lappend locked $inst
     }
   }
   set removed [expr {[dict size $before_cells] + [llength $added] - [llength [$block getInsts]]}]
-  puts "Round $round: [llength $added] cells added, [llength $resized] resized, $removed removed"
+  puts "Round $round: [llength $added] cells added, [llength $resized] resized ([llength $swapped] of them in place, to a cell of the same layout), $removed removed"
   if {$removed != 0} { error "the repair removed $removed routed cells" }
   incr total_added [llength $added]
   incr total_resized [llength $resized]
@@ -298,7 +344,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set name [$inst getName]
     if {[dict exists $before_cells $name]} {
       lassign [dict get $before_cells $name] master location
-      if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+      if {[$inst getLocation] eq $location && ([[$inst getMaster] getName] eq $master || $name in $swapped)} continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -343,20 +389,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # in them are cleared and those nets routed again, within a bound. The
   # route of the first round after the slew margins kept 3 markers in the
   # south channel mouth from iteration 22 on.
+  # The first rounds route every net again from the guides instead, and so
+  # does a round whose incremental route ends with markers. The incremental
+  # route of route_mouth's first round (76 cells added, 164 nets cleared)
+  # stood at 250 markers from its eighth iteration on, twice, around the
+  # slew buffers of the way select's high-fanout nets, while the base route
+  # of the same layout had routed clean there.
+  set full_route [expr {$round <= $::env(POST_ROUTE_FULL_ROUTE_ROUNDS)}]
+  if {$full_route} { clear_signal_wires "Round $round" }
   set marker_routes 0
-  for {set attempt 1} {1} {incr attempt} {
+  set access_routes 0
+  while {1} {
+    set end_iteration [expr {$full_route ? $::env(DETAILED_ROUTE_END_ITERATION) : $::env(POST_ROUTE_END_ITERATION)}]
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/5_4_route_repair_maze.log \
-        -droute_end_iter $::env(POST_ROUTE_END_ITERATION) -verbose 1
+        -droute_end_iter $end_iteration -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations == 0} break
       if {$marker_routes >= $::env(POST_ROUTE_MARKER_RETRIES)} {
-        error "detailed route did not converge: $violations violations after $marker_routes routes of the nets at the markers"
+        if {$full_route} {
+          error "detailed route did not converge: $violations violations after a route of every net and $marker_routes routes of the nets at the markers"
+        }
+        puts "Round $round: $violations markers left after $marker_routes routes of the nets at the markers"
+        set full_route 1
+        set marker_routes 0
+        clear_signal_wires "Round $round"
+        continue
       }
       incr marker_routes
       set file [open $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]
@@ -380,7 +443,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![string match "*DRT-1231*" $message$log] || [llength $pins] == 0} { error $message }
-    if {$attempt > $::env(POST_ROUTE_ACCESS_RETRIES) + $marker_routes} { error "pins still without access point after $attempt routes" }
+    incr access_routes
+    if {$access_routes > $::env(POST_ROUTE_ACCESS_RETRIES)} { error "pins still without access point after $access_routes routes" }
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "pin $pin without access point not found" }
