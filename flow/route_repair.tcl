@@ -138,6 +138,44 @@ proc clear_signal_wires {label} {
   puts "$label: wires of every signal net cleared ($count), route from the guides"
 }
 
+# Give the loads that read over the slew limit on extraction a buffer of
+# their own at their center, on the net that reaches them
+# The repair's buffering plans on its own estimate of the wires, which reads
+# a long net into a pin channel well under the limit. On route_mouth a BUFx16f
+# drove 69 select inputs from the band down to 42 um into a channel, and its
+# 29 farthest inputs read 397 ps on extraction, through 190 ps of wire delay,
+# while the repair's estimate read none over the limit in two rounds.
+proc buffer_slow_loads {cell label} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set loads {}
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $report] {
+    set object [get_pins -quiet $pin]
+    if {[llength $object] != 1 || [get_property $object direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $object]
+    if {[llength $net] != 1} continue
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {net pins} $loads {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[[ord::get_db_block] findITerm $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set center [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+    insert_buffer -net $net -buffer_cell $cell -load_pins [get_pins $pins] -location $center \
+      -buffer_name slow_loads_buf -net_name slow_loads
+    puts [format "$label: %d loads of %s over the slew limit, buffered at (%.1f, %.1f)" [llength $pins] $net {*}$center]
+    incr count
+  }
+  return $count
+}
+
 # Logic cells around the markers that the detailed route left
 # The route's report gives each marker's box. Every placed cell within the
 # margin of a marker is returned, apart from the clock network's cells,
@@ -251,6 +289,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # routed cells. The incremental router is started first, because the
   # repair's own updates of the routes crash without it.
   global_route -start_incremental
+
+  # Buffer the loads that extraction reads over the slew limit
+  buffer_slow_loads $::env(POST_ROUTE_SLOW_LOAD_BUFFER) "Round $round"
 
   # Repair slew and capacitance first, within a margin
   # The repair at global route leaves pins over Liberty's 320 ps once the
