@@ -157,8 +157,8 @@ export POST_ROUTE_MARKER_RETRIES = 1
 # Rounds up to this one route every net again from the guides; a later round
 # routes only its changed nets, and every net again if that ends with markers
 export POST_ROUTE_FULL_ROUTE_ROUNDS = 1
-# Buffer that each round puts at the center of a net's loads that read over
-# the slew limit on extraction
+# Buffer that each round puts halfway between a net's driver and the center
+# of its loads that read over the slew limit on extraction
 export POST_ROUTE_SLOW_LOAD_BUFFER = BUFx4f_ASAP7_75t_R
 # Logic cells within this distance of a marker of the route, in um, are
 # padded by this many sites each side and legalized again in the first

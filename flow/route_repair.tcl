@@ -139,7 +139,7 @@ proc clear_signal_wires {label} {
 }
 
 # Give the loads that read over the slew limit on extraction a buffer of
-# their own at their center, on the net that reaches them
+# their own, on the net that reaches them
 # The repair's buffering plans on its own estimate of the wires, which reads
 # a long net into a pin channel well under the limit. On route_mouth a BUFx16f
 # drove 69 select inputs from the band down to 42 um into a channel, and its
@@ -155,20 +155,29 @@ proc buffer_slow_loads {cell label} {
     if {[llength $object] != 1 || [get_property $object direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $object]
     if {[llength $net] != 1} continue
-    dict lappend loads [get_full_name $net] $pin
+    dict lappend loads [get_full_name $net] $object
   }
   set count 0
   dict for {net pins} $loads {
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
-      lassign [[[[ord::get_db_block] findITerm $pin] getInst] getLocation] x y
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} { error "no database pin for [get_full_name $pin]" }
+      lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
+    # Stand the buffer halfway between the driver and the loads' center, which
+    # splits the wire to them in two
+    set driver_x [expr {$sum_x / [llength $pins]}]
+    set driver_y [expr {$sum_y / [llength $pins]}]
+    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] driver_x driver_y }
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set center [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
-    insert_buffer -net $net -buffer_cell $cell -load_pins [get_pins $pins] -location $center \
+    set center [list [expr {($sum_x / [llength $pins] + $driver_x) / 2.0 / $dbu}] [expr {($sum_y / [llength $pins] + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -net $net -buffer_cell $cell -load_pins $pins -location $center \
       -buffer_name slow_loads_buf -net_name slow_loads
     puts [format "$label: %d loads of %s over the slew limit, buffered at (%.1f, %.1f)" [llength $pins] $net {*}$center]
     incr count
