@@ -46,6 +46,10 @@ route_padding              routed, repaired    +4.7       0           0.0       
 route_slew                 global route        +45.2      0           +11.9      0          none   not measured
 route_slew                 routed, extracted   -24.3      -210        -5.6       0          14     not measured
 route_slew                 post-route route    +5.5 est.  0           +4.0 est.  0          2-16   stopped
+route_mouth                global route        +44.3      0           +15.0      0          none   not measured
+route_mouth                routed, extracted   -24.9      -310        -6.7       0          4      not measured
+route_mouth, attempt 3     routed, repaired    +2.9       0           +3.4       0          0      not measured
+route_mouth                routed, repaired    +7.6       0           +3.6       0          0      6,935
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -79,13 +83,16 @@ The records:
   bench draw after a core reset
 - ``route_slew.rst``: slew margins at global route and after routing, and the post-route
   route that did not converge at a channel mouth
+- ``route_mouth.rst``: the south-west channel mouth cleared at the tree and placement stages,
+  the post-route stage's route of every net, and its buffers for the loads that extraction
+  reads over the slew limit
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of
 ``grt_clock_rules``), and ``setup_ss_route.txt`` and ``hold_ff_route.txt``
-(worst paths of the routed database in the sign-off timing). The routing
+(worst paths of ``route_mouth``'s routed database in the sign-off timing). The routing
 use of the routed database is drawn in ``doc/images/panaro_l1d_congestion.png``
 (busiest layer of each 4.32 um tile, white to red at full use).
 

@@ -270,7 +270,7 @@ proc scan_loads {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $iterm
-    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$depth < 32 && [regexp {^(BUF|INV|HB)} $master]} {
       set out [$inst findITerm Y]
       if {[$out getNet] ne "NULL"} { lappend loads {*}[scan_loads [$out getNet] [expr {$depth + 1}]] }
     }
