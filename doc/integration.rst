@@ -41,14 +41,14 @@ spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that
-talk to the block to that insertion. On the first routed layout the
-insertion was 354 ps at SS and 279 ps at FF over all sinks, and the port
-registers arrived within 26 ps of their mean of 282 ps at SS (estimates that
-rest on the SRAMs' typical views). With the trees behind the large clock
-gates built by location, the insertion reads 341 ps at SS and 251 ps at FF
-on global-route parasitics (run ``cts_leaves``), not yet on a routed layout.
-The Liberty views give the figures of each revision, and the ECO revision
-keeps the base's tree, so both give the same insertion.
+talk to the block to that insertion. On the layout of run ``route_mouth``,
+the base revision's signed-off layout, the block's clock script reads
+354.1 ps of insertion at SS and 277.6 ps at FF over all sinks, with 79.9 ps
+of skew at SS and 85.9 ps at FF, so insertion at SS and skew at FF are over
+the block's own targets by 4.1 ps and 5.9 ps and are open (estimates that
+rest on the SRAMs' typical views). The Liberty views give the figures of
+each revision, and the ECO revision keeps the base's tree, so both give the
+same insertion (354.2 ps at SS on the ECO layout).
 
 ``reg_clk`` enters on the south edge and runs at 100 MHz, asynchronous to
 ``clk``. Every crossing between the two clocks is synchronized inside the
@@ -120,7 +120,7 @@ assumes bump pads of 16 um in columns 50 um apart, with VDD and VSS
 alternating every 25 um in a column, one column over the tag banks in the
 middle of the block, and 25 pads for each rail. Each pad feeds the M9 straps
 beneath it. With that plan the grid reads 1.15% on VDD and 0.97% on VSS
-(run ``ir_grid``, estimate), which leaves the chip about 0.85% of each
+(runs ``ir_grid`` and ``route_mouth``, estimate), which leaves the chip about 0.85% of each
 rail's 2% for the package and bumps. Place your bumps on the same array, or
 rerun the block's analysis with yours: a sparser plan raises the drop.
 
@@ -129,9 +129,9 @@ For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 36.3 mW for the 24 macros. The densest region, a data macro pair with its
 capture logic, reaches about 1.2 W/mm2. The block's own analysis takes
 the macros' power from their typical Liberty views, about 2.6 mW each, which
-is more than these figures. On the first routed layout the sign-off power at
-TT was 109.3 mW, 97.9 mW of it in the macros, with the activity of the
-testbench's sustained workload run (estimate).
+is more than these figures. On the signed-off layout of run ``route_mouth`` the sign-off power at TT
+was 109.86 mW, with the activity of the testbench's sustained workload run
+(estimate).
 
 Hand-off views
 --------------
@@ -212,7 +212,7 @@ set. Use the base revision only with an L2 that keeps chunk order.
 
 The two revisions have the same outline, pins, LEF, power grid and clock
 tree, and the same latency at every port. They differ in at most 200 added
-cells and 400 moved (12 cells added and none moved in the runs so far), so
+cells and 400 moved (12 cells added and none moved on every base layout so far, ``route_mouth`` included), so
 the GDS, netlist, SPEF and Liberty views differ and must be taken as a set
 from one revision.
 
@@ -236,8 +236,10 @@ Known weaknesses
 * Parity errors are not reported. An M line whose tag parity fails is
   dropped, and its data is lost. Page-number parity is written but not
   checked.
-* The block is not signed off in either revision. The misses and the state
-  of their fixes are listed in the README and in ``signoff/pending``, and
-  the views of an unsigned layout must not be taken for tape-out.
+* The base revision passes the sign-off command on the layout of run
+  ``route_mouth``, but its clock insertion at SS and skew at FF miss the
+  block's own targets (see Clocks). The state of the ECO revision and of the
+  views is listed in the README and in ``signoff/pending``; views of a
+  revision that is not signed off must not be taken for tape-out.
 * In the ECO revision a held miss may read again before its fill's last
   beat and be held again, so a miss under a fill takes a few cycles longer.

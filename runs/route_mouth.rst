@@ -257,3 +257,25 @@ the post-route stage, and which of them lengthened the tree's late leaves
 was not analysed; the tree stage's figures on placement parasitics were
 within 3.4 ps of ``route_padding``'s at SS and 4.7 ps at FF. This is the
 open miss of the base revision.
+
+ECO revision on this layout
+---------------------------
+
+``make eco-finish ECO_THREADS=5`` applied ``flow/eco_apply.tcl`` to the
+finished database: 12 cells added (the flip-flop ``p3_fill_active``, its
+inverter, six XOR2, an OR4, an OR3 and two OA21), none moved; the new
+flip-flop hangs on an existing leaf and joins the scan chain between
+``p2_chunk[0]`` and ``p2_set[0]``. The 18 changed nets were routed again
+from 238 markers to 0 in four iterations. ``make eco-synth`` and
+``signoff run signoff/panaro_l1d_eco.toml -j 6 --record`` then gave::
+
+   SIGNOFF PASS panaro_l1d_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_load_bytes_per_cycle=16 bench_stores_per_cycle=0.5 bench_load_to_use_cycles=4 synth_cells=33299 die_area_um2=61266 core_area_um2=59210 cell_area_um2=6937 wire_length_um=7.8957e+05 power_mw=110.44 period_ns=1.111 setup_slack_ns=0.007185 hold_slack_ns=0.003226 timed_endpoints=39032 exceptions=10 excepted_endpoints=164 max_delays_ns=1
+
+with ``frozen`` (ports, pins, pin order, outline, clock tree with the one
+new sink, V7 to M9) and the goals of at most 200 cells added and 400 moved
+among the passing groups. The project's checks on the ECO database: scan
+shift passes on 16 chains (8,110 flip-flops), the hold loop keeps +283.7 ps
+at SS (+285.1 ps on the base), and the clock script reads 354.2 ps of
+insertion at SS and 85.6 ps of skew at FF, the base's two misses.
+``make handoff`` was not run on either revision of this layout.

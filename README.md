@@ -11,8 +11,7 @@ on the run.
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of run `route_padding` (flow of commit 76a7923, finished
-database of commit 3323e23), 259.5 x
+*Routed layout of run `route_mouth` (flow of commit 890554a), 259.5 x
 228.2 um core: data macros (blue) in mirrored pairs along the north and south
 edges, tag banks in a column and the page-number macro at the east end of the
 center band, registers green, other cells grey, clock buffers and gates red
@@ -21,47 +20,43 @@ corner to the root at the die center.*
 
 ## Status
 
-The block is not signed off, in either revision, and release 1.0 is not
-made.
-
-Best result: `signoff run signoff/panaro_l1d.toml` on the layout of run
-`route_padding` (flow of commit 76a7923 with its two fixes, finished
-database of commit 3323e23) gave SIGNOFF OPEN. 27 groups pass, among them
-setup (+4.7 ps at SS), hold (+1.2 ps at FF), clocks, routing (0 router
-markers), DRC, LVS, IR and the rtl check. One group is open: `electrical`,
-on 41 pins over Liberty's 320 ps slew limit at SS (worst 345.9 ps), 24 at
-TT and 25 at FF, listed in [signoff/pending](signoff/pending). The project's
-clock script passes on that layout (insertion 340.6 ps at SS, skew 61.9 ps at
-SS and 62.9 ps at FF, SLVT share 11.6%). `make signoff` as one command (both
-revisions with the project's own checks) has not been run on it, and
-runs/signoff.csv holds that sign-off run's figures
-([runs/route_padding.rst](runs/route_padding.rst)).
-
-Open, and the next step: the fix of the slew miss. The repair at global
-route now keeps a 10% slew and capacitance margin, and the post-route stage
-repairs slew on the routed database's extraction. On the run `route_slew`
-(flow of commit 3fc39c6 onward, rebuilt from synthesis) this took the pins
-over 320 ps on the routed base from 41 to 11, and the stage's repair left
-setup at +5.5 ps and hold at +4.0 ps on its estimate. The stage's
-incremental detailed route then did not reach 0 markers in a 3 um spot at
-the south channel mouth between the data macros of ways 2 and 3, where the
-south-west clock tap, the trees of the large gates and the balance buffers
-stand among the data select cells. More iterations and routing the nets at
-the markers again each left 2 to 16 markers, and spreading the cells near
-them made the route worse ([runs/route_slew.rst](runs/route_slew.rst)).
-`make route-repair` on that run stops on the marker count, so its finishing
-stage and sign-off were not reached. The spot is made by placement: the
-base route left 10 markers there before any repair, and moving the tree's
-balance buffers to their sinks did not lower its density (79.5% of the free
-area). The fix belongs in the placement density at the channel mouths, with
-a full run after it.
+The base revision is signed off by the sign-off command: `signoff run
+signoff/panaro_l1d.toml -j 8 --record` on the finished database of run
+`route_mouth` (flow of commit 890554a, rebuilt from placement on 8 threads)
+gave SIGNOFF PASS with 28 groups passing: setup +7.6 ps at SS and hold
++3.6 ps at FF in both modes, no pin over Liberty's slew, capacitance or
+fanout limits at any corner, clocks, routing (0 router markers), DRC, LVS,
+IR drop (1.15% on VDD and 0.97% on VSS, estimate), gate-level simulation,
+coverage, mutants and the rtl check. runs/signoff.csv holds that run's
+figures ([runs/route_mouth.rst](runs/route_mouth.rst)).
 
 The ECO revision (patches in `eco/`, the ECO script `flow/eco_apply.tcl`,
-`signoff/panaro_l1d_eco.toml`) has been applied and checked only on older
-base layouts (`route_first` and `route_scan_en`), whose misses it carries
-([runs/eco_first.rst](runs/eco_first.rst)). It has not been applied to
-`route_padding`, and `make handoff` has not been run on a layout that signs
-off.
+`signoff/panaro_l1d_eco.toml`) was applied by `make eco-finish` to
+the finished database of `route_mouth`: 12 cells added, none moved, its 18
+changed nets routed again to 0 markers. `signoff run
+signoff/panaro_l1d_eco.toml -j 6 --record` on it gave SIGNOFF PASS with 29
+groups passing, `frozen` and the ECO size goals among them: setup +7.2 ps at
+SS, hold +3.2 ps at FF, equivalence of the final netlist with the patched
+synthesis, and the bench's 16 of 16 items on the patched bench
+(`eco/bench.patch`). Its scan shift passes on 16 chains with the new
+flip-flop (8,110 flip-flops) and its hold loop keeps +283.7 ps; the clock
+script misses as on the base (354.2 ps at SS, 85.6 ps at FF).
+
+Open on both revisions:
+
+- The project's clock script on the base database misses two of its targets:
+  insertion 354.1 ps at SS against 350 ps, and skew 85.9 ps at FF against
+  80 ps (skew 79.9 ps at SS and insertion 277.6 ps at FF pass, SLVT share
+  11.8%). On `route_padding` it passed (340.6 ps, 62.9 ps). The taps and the
+  large clock gates moved out of the channel mouths in this run, and the
+  post-route stage routed every net again; which of the two lengthened the
+  latest leaf (`u_way_select.g_capture[1].chunk_q[9]`) was not analysed.
+- `make signoff` as one command from a clean checkout was not run. The sign-off
+  command, the scan shift of all 16 chains, the four-state check of the final
+  netlist, the hold loop (+285.1 ps) and the floorplan check each ran on the
+  finished database by hand, and all passed but the clock script.
+
+`make handoff` was not run on `route_mouth`, and release 1.0 is not made.
 
 Closed: the specification and its review table, the two protocol models, the
 reference model, the RTL of every unit (frozen, see below), the
@@ -75,14 +70,14 @@ FAIL) was worked at its cause:
 
 | Class | Change | Result |
 | --- | --- | --- |
-| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +4.7 ps at sign-off on `route_padding` |
-| Hold at FF | WNS >= 0 | +1.2 ps routed (met); -9.5 ps on the first layout | route_padding (sign-off); route_first (sign-off) | -9.3 ps routed, the same 18 scan inputs | eco_first on route_first |
-| Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | no longer among the slew pins on `route_padding` |
-| Clock tree | trees behind the large gates built by location, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks pass, clock script passes on `route_padding` |
-| Static IR drop | at most 2% per rail | pass (estimate) | route_padding (sign-off) | not run | |
-| RTL check | synthesis without state recoding | sign-off rtl passes on `route_padding` |
+| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +7.6 ps at sign-off on `route_mouth` |
+| Hold at FF | chains restitched by clock arrival after the tree, hold repaired without reaching a cap | +3.6 ps at sign-off on `route_mouth` |
+| Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | no pin over the limits at sign-off on `route_mouth` |
+| Clock tree | trees behind the large gates built by location, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks pass on `route_mouth`; the clock script passed on `route_padding` and misses insertion at SS (354.1 ps) and skew at FF (85.9 ps) on `route_mouth` (open) |
+| Static IR drop | grid redesigned over the tag column and at the bumps | 1.15% VDD, 0.97% VSS at sign-off on `route_mouth` (estimate) |
+| RTL check | synthesis without state recoding | sign-off rtl passes on `route_mouth` |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
-| Slew at every corner | 10% margin at global route, slew repair after routing | open: 11 pins on `route_slew`'s routed base; its post-route route did not converge |
+| Slew at every corner | 10% margin at global route, slew repair after routing, buffers for the loads that extraction reads over the limit, taps and select cells out of the channel mouths | no pin over the limit at sign-off on `route_mouth` |
 
 RTL freeze: the RTL is frozen at commit 18769c2, together with the outline
 (`DIE_AREA` and `CORE_AREA` in `flow/config.mk`), with one change since:
@@ -96,26 +91,26 @@ drop and the power rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Base revision | Run | ECO revision | Run |
 | --- | --- | --- | --- | --- | --- |
-| Load bandwidth | 16 bytes per cycle | 16.0 | bench `test=workload`, d577e10 | 16.0 | ECO bench `test=workload`, d577e10 with `eco/` |
+| Load bandwidth | 16 bytes per cycle | 16.0 | sign-off bench `test=workload`, route_mouth | 16.0 | ECO sign-off bench `test=workload`, ECO on route_mouth |
 | Store rate | 0.5 per cycle | 0.5 | same | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | same | 4 | same |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +4.7 ps routed (met); -43.4 ps on the first layout | route_padding (sign-off), database of 3323e23; route_first (sign-off), 387e2d4 | -43.3 ps routed, 133 endpoints | eco_first on route_first (sign-off) |
-| Hold at FF | WNS >= 0 | +1.2 ps routed (met); -9.5 ps on the first layout | route_padding (sign-off); route_first (sign-off) | -9.3 ps routed, the same 18 scan inputs | eco_first on route_first |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +333.0 ps routed; +366.8 ps placed | route_first; route_closure | +334.3 ps routed | eco_first on route_first |
-| Clock insertion delay | at most 350 ps | 340.6 ps at SS, 260.0 ps at FF routed (met); 372.1 ps at the tree stage | route_padding (clock script on the finished database) | not measured | |
-| Clock skew, all sinks | at most 80 ps | 61.9 ps at SS, 62.9 ps at FF routed (met) | route_padding (clock script) | not measured | |
-| Clock slew at TT | at most 60 ps | 51.6 ps routed (met; sign-off clocks pass) | route_padding (post-route stage and sign-off) | 152.3 ps routed | eco_first on route_first |
-| SLVT share of cells | at most 28% | 11.6% routed | route_padding (clock script) | | |
-| Outline | 263.584 x 232.434 um die | kept | every run (floorplan check) | kept | eco_first (frozen) |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met); 2 to 16 markers left at a channel mouth, not converged | route_padding (sign-off); route_slew (post-route stage) | 0 markers | eco_first on route_first and on route_scan_en |
-| DRC | no marker beyond a stock block's | pass | route_padding (sign-off) | not run | |
-| LVS | clean | pass | route_padding (sign-off) | not run | |
-| Static IR drop | at most 2% per rail | pass (estimate) | route_padding (sign-off) | not run | |
-| ECO size | at most 200 cells added, 400 moved | | | 12 added, 0 moved | eco_first on route_first and on route_scan_en (sign-off frozen) |
-| ECO equivalence | proved | | | pass on route_first; fails on route_scan_en, whose base predates d577e10 | eco_first |
-| Power | none set | 109.66 mW (estimate) | route_padding (sign-off) | not run | |
-| Slew, capacitance, fanout | Liberty's limits at every corner | 41 pins over 320 ps at SS, 24 at TT, 25 at FF (open); 11 at SS on the routed base with the margins | route_padding (sign-off); route_slew (post-route stage's extraction) | not run | |
-| Scan chains | 16, flushed | 16 chains, 8,115 flip-flops, shift passes | route_first (scan shift) | 16 chains, 8,116 flip-flops, shift passes | eco_first on route_first |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +7.6 ps routed, both modes (met) | route_mouth (sign-off), flow of 890554a | +7.2 ps routed, both modes (met) | ECO on route_mouth (sign-off) |
+| Hold at FF | WNS >= 0 | +3.6 ps routed, both modes (met) | route_mouth (sign-off), flow of 890554a | +3.2 ps routed, both modes (met) | ECO on route_mouth (sign-off) |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +285.1 ps routed | route_mouth (hold-loop script) | +283.7 ps routed | ECO on route_mouth (hold-loop script) |
+| Clock insertion delay | at most 350 ps | 354.1 ps at SS (open), 277.6 ps at FF | route_mouth (clock script) | 354.2 ps at SS (open), 277.7 ps at FF | ECO on route_mouth (clock script) |
+| Clock skew, all sinks | at most 80 ps | 79.9 ps at SS, 85.9 ps at FF (open) | route_mouth (clock script) | 79.6 ps at SS, 85.6 ps at FF (open) | ECO on route_mouth (clock script) |
+| Clock slew at TT | at most 60 ps | sign-off clocks pass; 51.5 ps worst on the post-route stage's extraction | route_mouth | sign-off clocks pass | ECO on route_mouth (sign-off) |
+| SLVT share of cells | at most 28% | 11.8% | route_mouth (clock script) | 11.8% | ECO on route_mouth (clock script) |
+| Outline | 263.584 x 232.434 um die | kept | every run (floorplan check) | kept, with ports, pins, pin order, the clock tree (one new sink) and V7 to M9 | ECO on route_mouth (sign-off frozen) |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | route_mouth (sign-off), flow of 890554a | 0 markers after the ECO route; sign-off routing passes | ECO on route_mouth |
+| DRC | no marker beyond a stock block's | pass | route_mouth (sign-off), flow of 890554a | pass | ECO on route_mouth (sign-off) |
+| LVS | clean | pass | route_mouth (sign-off), flow of 890554a | pass | ECO on route_mouth (sign-off) |
+| Static IR drop | at most 2% per rail | 1.15% VDD, 0.97% VSS (met, estimate) | route_mouth (sign-off), flow of 890554a | pass (estimate) | ECO on route_mouth (sign-off) |
+| ECO size | at most 200 cells added, 400 moved |  |  | 12 added, 0 moved by the script; sign-off goals pass | ECO on route_mouth |
+| ECO equivalence | proved |  |  | pass, final netlist against the patched synthesis | ECO on route_mouth (sign-off) |
+| Power | none set | 109.86 mW at TT (estimate) | route_mouth (sign-off), flow of 890554a | 110.44 mW at TT (estimate) | ECO on route_mouth (sign-off) |
+| Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | route_mouth (sign-off), flow of 890554a | no pin over (met) | ECO on route_mouth (sign-off) |
+| Scan chains | 16, flushed | 16 chains, 8,109 flip-flops, shift passes | route_mouth (scan shift of the final netlist) | 16 chains, 8,110 flip-flops, shift passes | ECO on route_mouth (scan shift) |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
