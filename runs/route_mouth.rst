@@ -278,4 +278,6 @@ among the passing groups. The project's checks on the ECO database: scan
 shift passes on 16 chains (8,110 flip-flops), the hold loop keeps +283.7 ps
 at SS (+285.1 ps on the base), and the clock script reads 354.2 ps of
 insertion at SS and 85.6 ps of skew at FF, the base's two misses.
-``make handoff`` was not run on either revision of this layout.
+``make handoff`` then wrote the views of both revisions of this layout, and
+the view check passed on each (Liberty insertion of ``clk`` 327.2 ps at SS
+and 259.7 ps at FF on the base, 327.3 and 259.8 ps on the ECO revision).

@@ -56,7 +56,12 @@ Open on both revisions:
   netlist, the hold loop (+285.1 ps) and the floorplan check each ran on the
   finished database by hand, and all passed but the clock script.
 
-`make handoff` was not run on `route_mouth`, and release 1.0 is not made.
+`make handoff` on `route_mouth` wrote the views of both revisions (GDS,
+LEF, Liberty at SS and FF each in a session of its own, netlist, SPEF, SDC
+per mode), and the view check passed on each; the Liberty views give the
+clock pin 327.2 ps of insertion at SS and 259.7 ps at FF on the base, and
+327.3 and 259.8 ps on the ECO revision. Release 1.0 is not made, because of
+the open items above.
 
 Closed: the specification and its review table, the two protocol models, the
 reference model, the RTL of every unit (frozen, see below), the
