@@ -44,17 +44,30 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco-route eco-finish eco-signoff eco-hold-loop eco-scan-shift
 
-# Apply the change to the routed base database, then route and fill it again.
-# The ORFS run target pipes its log through tee, so the database is checked
-# afterwards instead of the exit status.
+# Apply the change to the routed base database, then route it in sessions of
+# its own (flow/eco_route.tcl) until a session writes the routed database or
+# asks for no retry; the script bounds its own retries. The ORFS run target
+# pipes its log through tee, so the databases are checked afterwards instead
+# of the exit status.
+ECO_ROUTE_SESSIONS = 8
 eco-route: FLOW_STAMPS = $(ECO_FLOW)/stamps
 eco-route:
 	@test -s $(ECO_BASE_ODB) || { echo "eco-route: no base database at $(ECO_BASE_ODB)"; exit 1; }
-	$(call flow_stage,eco-route,$(FLOW_DIR)/eco_apply.tcl $(ECO_BASE_ODB),$(ROUTE_SETTINGS),$(ECO_RESULTS)/5_route.odb,\
-	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb && cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc && \
-	  ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_OUTPUT_ODB=$(ECO_RESULTS)/5_route.odb \
-	  $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco run && \
-	  test -s $(ECO_RESULTS)/5_route.odb)
+	$(call flow_stage,eco-route,$(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_BASE_ODB),$(ROUTE_SETTINGS),$(ECO_RESULTS)/5_route.odb,\
+	  ( mkdir -p $(ECO_RESULTS) && cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_edit.odb eco_route_pins.txt eco_route_nets.txt \
+	      eco_route_full eco_route_rounds.txt eco_route_retry && cd - >/dev/null && \
+	    cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc && \
+	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_EDIT_ODB=$(ECO_RESULTS)/5_eco_edit.odb \
+	      $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco run && \
+	    test -s $(ECO_RESULTS)/5_eco_edit.odb && \
+	    for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
+	      rm -f $(ECO_RESULTS)/eco_route_retry; \
+	      ECO_EDIT_ODB=$(ECO_RESULTS)/5_eco_edit.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	        $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$session run; \
+	      test -s $(ECO_RESULTS)/5_route.odb && break; \
+	      test -f $(ECO_RESULTS)/eco_route_retry || { echo "eco-route: session $$session failed"; break; }; \
+	    done && \
+	    test -s $(ECO_RESULTS)/5_route.odb ))
 
 # Finish the ECO database as the base flow does: report, extraction and GDS
 eco-finish: FLOW_STAMPS = $(ECO_FLOW)/stamps

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-foreach variable {ECO_BASE_ODB ECO_BASE_SDC ECO_OUTPUT_ODB} {
+foreach variable {ECO_BASE_ODB ECO_BASE_SDC ECO_EDIT_ODB} {
   if {![info exists ::env($variable)]} { error "set $variable" }
 }
 if {![file exists $::env(ECO_BASE_ODB)]} { error "no base database at $::env(ECO_BASE_ODB)" }
@@ -112,8 +112,14 @@ foreach {register label} [list $hold_pre hold_pre $collision collision] {
 # Add the fill-seen flip-flop at P3
 # The flip-flop has only QN, so its D takes p2_fill_active through an inverter
 # and its output is the inverted flag.
+# Its clock and scan enable are the leaf nets of hold_pre, which sits beside
+# the logic that it changes. The scan_en port's own net runs only from the
+# port to the first buffer of the enable's tree: a new load on it is a wire
+# from the block's edge, and with it the ECO route on run clock_radius left
+# 156 markers along that wire and around the new cells.
 set clock_net [[$hold_pre findITerm CLK] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$hold_pre findITerm SE] getNet]
+if {$clock_net eq "NULL" || $scan_enable eq "NULL"} { error "hold_pre has no clock or scan enable net" }
 set p3_fill_active [new_cell SDFHx1_ASAP7_75t_L {u_array_ctrl.p3_fill_active$_DFF_P_}]
 set fill_seen_inverter [new_cell INVx1_ASAP7_75t_R eco_fill_seen_inv]
 set fill_seen_d [new_net eco_fill_seen_d]
@@ -354,106 +360,7 @@ foreach net [lsort -unique $dirty_nets] {
 puts "ECO: wires of [llength [lsort -unique $dirty_nets]] changed nets taken off"
 global_route -end_incremental -guide_file $::env(RESULTS_DIR)/eco_route.guide
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# Signal nets with a wire within a halo of a box, clock and supply nets aside
-proc nets_near {box halo} {
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set decoder [odb::dbWireDecoder]
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set previous {}
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-        set previous {}
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint] x y
-      lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
-      set previous [list $x $y]
-      if {max($x, $px) >= $x0 && min($x, $px) <= $x1 && max($y, $py) >= $y0 && min($y, $py) <= $y1} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# Route the cleared nets
-# A pin of a cleared net can find every access point covered by the wires of
-# the nets routed around it (DRT-1231): on the layout of run clock_radius an
-# SE pin of the scan-enable net that the new flip-flop joins did. The signal
-# nets with a wire within 0.3 um of such a pin are cleared too, and the route
-# run again, up to POST_ROUTE_ACCESS_RETRIES times. That route ended with
-# 156 markers that it stopped working on from its fifth iteration, between
-# the rerouted nets and wires that it kept, so the wires of every signal net
-# named in the markers are cleared and routed again, up to ECO_MARKER_RETRIES
-# times (3 unless set), as the post-route stage does with its own markers.
-set access_routes 0
-set marker_routes 0
-set marker_retries [expr {[info exists ::env(ECO_MARKER_RETRIES)] ? $::env(ECO_MARKER_RETRIES) : 3}]
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations == 0} break
-    if {$marker_routes >= $marker_retries} {
-      error "the ECO route did not converge: $violations markers after $marker_routes routes of the nets at them"
-    }
-    incr marker_routes
-    set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    set report [read $file]
-    close $file
-    file copy -force $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_route_drc_$marker_routes.rpt
-    set marker_nets {}
-    foreach {line name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set marker_nets $name $net
-    }
-    if {[dict size $marker_nets] == 0} { error "the ECO route ended with $violations markers on supply nets alone" }
-    dict for {name net} $marker_nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "ECO: $violations markers left, wires of [dict size $marker_nets] nets at them cleared: [dict keys $marker_nets]"
-    continue
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![string match "*DRT-1231*" $message$log] || [llength $pins] == 0} { error $message }
-  incr access_routes
-  if {$access_routes > $::env(POST_ROUTE_ACCESS_RETRIES)} { error "pins still without access point after $access_routes routes" }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { error "pin $pin without access point not found" }
-    set cleared {}
-    foreach net [nets_near [$iterm getBBox] [expr {round(0.3 * [$block getDbUnitsPerMicron])}]] {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared [$net getName]
-    }
-    puts "ECO: $pin has no access point, wires of [llength $cleared] signal nets beside it cleared: $cleared"
-  }
-}
-if {![design_is_routed]} { error "the ECO left unrouted nets" }
-
-# Write the database for the finishing stage
-write_db $::env(ECO_OUTPUT_ODB)
-puts "ECO: wrote $::env(ECO_OUTPUT_ODB)"
+# Write the edited database for the route, which flow/eco_route.tcl runs in
+# sessions of its own
+write_db $::env(ECO_EDIT_ODB)
+puts "ECO: wrote $::env(ECO_EDIT_ODB)"

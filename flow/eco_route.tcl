@@ -1,0 +1,194 @@
+# Detailed route of the ECO database, one session per route
+#
+# flow/eco_apply.tcl writes the edited database (ECO_EDIT_ODB) with the wires
+# of the changed nets taken off and their guides from the incremental global
+# route. Each session of this script reads that database afresh, clears what
+# the earlier sessions asked for, and routes once:
+#
+# - no marker: the routed database is written to ECO_OUTPUT_ODB;
+# - a pin without access point (DRT-1231): the pin is added to
+#   eco_route_pins.txt, whose pins have the signal nets within 0.3 um of
+#   them cleared in the next session;
+# - markers: the signal nets named in them are added to eco_route_nets.txt
+#   and cleared in the next session, up to ECO_MARKER_RETRIES (3 unless set)
+#   times; after that the next session routes every signal net again from
+#   the guides, once.
+#
+# A retry is asked for by writing eco_route_retry, which the make recipe reads
+# to start the next session. The route runs in a fresh session each time
+# because a detailed route that stops on DRT-1231 leaves the router's state
+# behind in its session: on run clock_radius every later route in the
+# session, even one of every signal net from scratch, came back to the same
+# markers (156, and 124 once the new flip-flop took its leaf's scan enable),
+# while a fresh session on the same database with the same nets cleared
+# routed to no marker.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+foreach variable {ECO_EDIT_ODB ECO_OUTPUT_ODB} {
+  if {![info exists ::env($variable)]} { error "set $variable" }
+}
+set state_dir [file dirname $::env(ECO_OUTPUT_ODB)]
+set pins_file $state_dir/eco_route_pins.txt
+set nets_file $state_dir/eco_route_nets.txt
+set full_file $state_dir/eco_route_full
+set rounds_file $state_dir/eco_route_rounds.txt
+set retry_file $state_dir/eco_route_retry
+file delete $retry_file
+set marker_retries [expr {[info exists ::env(ECO_MARKER_RETRIES)] ? $::env(ECO_MARKER_RETRIES) : 3}]
+
+proc read_lines {path} {
+  if {![file exists $path]} { return {} }
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+
+proc append_lines {path lines} {
+  set file [open $path a]
+  foreach line $lines { puts $file $line }
+  close $file
+}
+
+proc ask_retry {reason} {
+  global retry_file
+  set file [open $retry_file w]
+  puts $file $reason
+  close $file
+  puts "ECO route: $reason; the next session routes again"
+  exit
+}
+
+read_db $::env(ECO_EDIT_ODB)
+set block [ord::get_db_block]
+set rounds [read_lines $rounds_file]
+puts "ECO route: session [expr {[llength $rounds] + 1}], after: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
+
+# Signal nets with a wire within a halo of a box, clock and supply nets aside
+proc nets_near {box halo} {
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set previous {}
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
+      set previous [list $x $y]
+      if {max($x, $px) >= $x0 && min($x, $px) <= $x1 && max($y, $py) >= $y0 && min($y, $py) <= $y1} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# What the earlier sessions asked for
+set pins [read_lines $pins_file]
+foreach pin $pins {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { error "pin $pin without access point not found" }
+  set cleared {}
+  foreach net [nets_near [$iterm getBBox] [expr {round(0.3 * [$block getDbUnitsPerMicron])}]] {
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared [$net getName]
+  }
+  puts "ECO route: $pin had no access point, wires of [llength $cleared] signal nets beside it cleared: $cleared"
+}
+set full_route [file exists $full_file]
+if {$full_route} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "ECO route: wires of every signal net cleared ($count), route from the guides"
+} else {
+  set names [lsort -unique [read_lines $nets_file]]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name at a marker not found" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  if {[llength $names]} { puts "ECO route: wires of $count nets named in earlier markers cleared" }
+}
+
+# Route
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$route_args } message]
+set log [utl::teeStringEnd]
+
+if {$failed} {
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![string match "*DRT-1231*" $message$log] || [llength $found] == 0} { error $message }
+  set access_rounds [llength [lsearch -all $rounds access*]]
+  if {$access_rounds >= $::env(POST_ROUTE_ACCESS_RETRIES)} {
+    error "pins still without access point after $access_rounds routes that cleared the nets beside them"
+  }
+  set new_pins {}
+  foreach {line pin} $found { lappend new_pins $pin }
+  append_lines $pins_file $new_pins
+  append_lines $rounds_file [list "access ([join $new_pins { }])"]
+  ask_retry "DRT-1231 on [join $new_pins {, }]"
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  set session [expr {[llength $rounds] + 1}]
+  file copy -force $report $::env(REPORTS_DIR)/eco_route_drc_$session.rpt
+  if {$full_route} {
+    error "the ECO route did not converge: $violations markers after a route of every signal net"
+  }
+  set marker_rounds [llength [lsearch -all $rounds markers*]]
+  if {$marker_rounds >= $marker_retries} {
+    close [open $full_file w]
+    append_lines $rounds_file [list "markers ($violations), every net next"]
+    ask_retry "$violations markers after $marker_rounds routes of the nets at markers"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} { error "the ECO route ended with $violations markers on supply nets alone" }
+  append_lines $nets_file $names
+  append_lines $rounds_file [list "markers ($violations)"]
+  ask_retry "$violations markers, [llength $names] nets at them: [join $names { }]"
+}
+if {![design_is_routed]} { error "the ECO left unrouted nets" }
+
+write_db $::env(ECO_OUTPUT_ODB)
+puts "ECO route: no marker after session [expr {[llength $rounds] + 1}]; wrote $::env(ECO_OUTPUT_ODB)"
