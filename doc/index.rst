@@ -18,4 +18,6 @@ Document                                        Contents
                                                 tests that cover them
 `Integration notes <integration.html>`_         pins, clocks, resets, scan, power and the views
                                                 handed to chip integration
+`Release 1.0 <release_1.0.html>`_               the release's commit, both revisions' verdicts
+                                                and figures, and what stays open
 ==============================================  ==================================================

@@ -41,17 +41,15 @@ spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that
-talk to the block to that insertion. On the layout of run ``clock_radius``,
-from which release 1.0 was signed off, the block's clock script reads
-327.3 ps of insertion at SS and 247.0 ps at FF over all sinks, with 67.7 ps
-of skew at SS and 63.9 ps at FF (estimates that rest on the SRAMs' typical
-views). The base Liberty views of that layout give the clock pin 301.7 ps
-of insertion at SS and 230.7 ps at FF as its clock tree path. The ECO
+talk to the block to that insertion. On the layout of run ``eco_session``,
+from which release 1.0 was signed off (its base database is that of run
+``clock_radius``), the block's clock script reads 327.3 ps of insertion at
+SS and 247.0 ps at FF over all sinks, with 67.7 ps of skew at SS and
+63.9 ps at FF (estimates that rest on the SRAMs' typical views). The ECO
 revision shares the tree, and its one new flip-flop hangs on an existing
-leaf; it is not yet signed off on this layout (see the README). On the
-earlier layout ``route_mouth``, where the ECO revision was signed off, the
-clock script read 354.2 ps at SS and 85.6 ps of skew at FF, over the
-block's targets.
+leaf: its clock script reads 327.4 and 247.1 ps of insertion and 67.6 and
+63.9 ps of skew. The Liberty views give the clock pin 301.7 ps of insertion at SS and 230.7 ps at FF in both revisions as its
+clock tree path.
 
 ``reg_clk`` enters on the south edge and runs at 100 MHz, asynchronous to
 ``clk``. Every crossing between the two clocks is synchronized inside the
@@ -123,7 +121,7 @@ assumes bump pads of 16 um in columns 50 um apart, with VDD and VSS
 alternating every 25 um in a column, one column over the tag banks in the
 middle of the block, and 25 pads for each rail. Each pad feeds the M9 straps
 beneath it. With that plan the grid reads 1.15% on VDD and 0.96% on VSS
-(runs ``ir_grid`` and ``clock_radius``, estimate), which leaves the chip about 0.85% of each
+(runs ``ir_grid`` and ``eco_session``, both revisions, estimate), which leaves the chip about 0.85% of each
 rail's 2% for the package and bumps. Place your bumps on the same array, or
 rerun the block's analysis with yours: a sparser plan raises the drop.
 
@@ -132,10 +130,9 @@ For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 36.3 mW for the 24 macros. The densest region, a data macro pair with its
 capture logic, reaches about 1.2 W/mm2. The block's own analysis takes
 the macros' power from their typical Liberty views, about 2.6 mW each, which
-is more than these figures. On the signed-off layout of run ``clock_radius`` the sign-off power at TT
-was 108.25 mW for the base revision, with the activity of the testbench's
-sustained workload run (estimate; the ECO revision on ``route_mouth`` read
-110.44 mW).
+is more than these figures. On the signed-off layout of run ``eco_session`` the sign-off power at TT
+was 108.25 mW for the base revision and 108.57 mW for the ECO revision,
+with the activity of the testbench's sustained workload run (estimates).
 
 Hand-off views
 --------------
@@ -216,7 +213,7 @@ set. Use the base revision only with an L2 that keeps chunk order.
 
 The two revisions have the same outline, pins, LEF, power grid and clock
 tree, and the same latency at every port. They differ in at most 200 added
-cells and 400 moved (12 cells added and none moved on every base layout so far, ``clock_radius`` included), so
+cells and 400 moved (12 cells added and none moved in ``eco_session``), so
 the GDS, netlist, SPEF and Liberty views differ and must be taken as a set
 from one revision.
 
@@ -240,10 +237,10 @@ Known weaknesses
 * Parity errors are not reported. An M line whose tag parity fails is
   dropped, and its data is lost. Page-number parity is written but not
   checked.
-* The base revision passes the sign-off command and the block's own checks
-  on the layout of run ``clock_radius``. The ECO revision is signed off only
-  on the earlier layout ``route_mouth``, whose clock misses the block's
-  insertion and skew targets; its views of ``clock_radius`` must not be
-  taken for tape-out until it is signed off there (see the README).
+* The ECO route's first session stops on a pin without access point on a
+  scan-enable leaf that the ECO does not touch, and its second session,
+  with the nets beside the pin cleared, routes clean; why the router found
+  no access point there was not analysed. A new ECO on a later base layout
+  may need more sessions, which ``make eco-route`` runs up to 8 times.
 * In the ECO revision a held miss may read again before its fill's last
   beat and be held again, so a miss under a fill takes a few cycles longer.

@@ -57,6 +57,9 @@ clock_radius               global route        +17.0      0           +15.0     
 clock_radius               routed, extracted   -18.9      -58         -5.0       0          4      not measured
 clock_radius               routed, repaired    +13.2      0           +5.5       0          0      6,729
 clock_radius, ECO          ECO route           not timed  not timed   not timed  not run    156    not measured
+eco_session, probe 2       ECO route           not timed  not timed   not timed  not run    124    not measured
+eco_session, base          routed, repaired    +13.2      0           +5.5       0          0      6,729
+eco_session, ECO           routed, ECO         +13.3      0           +4.6       0          0      6,731
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -98,15 +101,20 @@ The records:
   (``clock_wide``, stopped in the detailed route), the leaves behind the large gates
   split by radius only where needed, and the closing ``make signoff`` of both revisions
   from a clean checkout
+- ``eco_session.rst``: the ECO route's two causes (the scan enable on the port's net, the
+  router's state after DRT-1231), each detailed route of the ECO in a session of its own,
+  and the closing ``make signoff`` and ``make handoff`` of both revisions
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of
 ``grt_clock_rules``), and ``setup_ss_route.txt`` and ``hold_ff_route.txt``
-(worst paths of ``clock_radius``'s routed database in the sign-off timing). The routing
+(worst paths of ``clock_radius``'s routed database in the sign-off timing), and
+``setup_ss_eco.txt`` and ``hold_ff_eco.txt`` (the same for the ECO revision of
+``eco_session``). The routing
 use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_congestion.png``
 (busiest layer of each 4.32 um tile, white to red at full use).
 
-``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (the base's from ``clock_radius``, the ECO revision's from ``route_mouth``), written by ``make signoff SIGNOFF_ARGS=--record``; the
+``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``eco_session``), written by ``make signoff SIGNOFF_ARGS=--record``; the
 sign-off command compares later runs with it.

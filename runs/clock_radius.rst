@@ -277,10 +277,13 @@ stopped at the 0th iteration::
    [ERROR DRT-1231] Pin u_l2_port.fill_data\[97\]$_DFF_P_/SE does not have access point
 
 The pin stands at (103.5, 123.4) um, far from the new cells (127 to 152
-um, 139 to 145 um). Its net is the scan-enable net that the new flip-flop
-joins, one of the 18 cleared: with that wire gone, the wires routed around
-the pin covered every access point that the router found for it. The ECO
-steps of ``make signoff`` failed from there; the base steps had passed.
+um, 139 to 145 um). Its net is a scan-enable leaf net (41 loads) that the
+ECO does not touch; the new flip-flop had joined the ``scan_en`` port's
+own net, which runs from the port to the first buffer of the enable's tree
+(an earlier version of this record named the pin's net wrongly as the one
+that the flip-flop joins). The ECO steps of ``make signoff`` failed from
+there; the base steps had passed. The causes of this stop and of the
+markers below were found later and are in ``eco_session.rst``.
 
 Two changes to ``flow/eco_apply.tcl`` followed, each run on this
 checkout's routed base database:
@@ -310,9 +313,11 @@ around and west of the new cells (127 to 152, 139 to 145 um), mostly M2
 shorts and end-of-line keep-outs; ``scan_en``, the new net
 ``eco_fill_seen_n`` and nets of the array control are the most named. After its third
 route of them the stage stopped with its own error (``the ECO route did not
-converge: 156 markers after 3 routes of the nets at them``). Their cause was
-not found in this session. The ECO revision is therefore not
-signed off on this layout. Clearing every
+converge: 156 markers after 3 routes of the nets at them``). Their cause,
+found later (``eco_session.rst``), was the router's state left in the
+session by the route that stopped on DRT-1231. The ECO revision was
+therefore not signed off in this run; run ``eco_session`` signed it off on
+the same base database. Clearing every
 signal net with a wire within 0.3 um of the pin, on any layer, took 76 nets,
 many of them long wires that only pass by; a narrower choice (the wires on
 M1 to M3 over the pin, or the pin's neighbours only) was not tried. On
@@ -327,4 +332,4 @@ The base views of this layout were written with ``make -f flow/handoff.mk
 handoff-views HANDOFF_REVISION=base`` and checked with ``check-handoff``:
 every check passed, with the Liberty views giving ``clk`` 301.7 ps of
 insertion at SS and 230.7 ps at FF. ``make handoff`` itself, which needs the
-ECO revision too, was not run on this layout.
+ECO revision too, was not run in this run (see ``eco_session.rst``).

@@ -18,16 +18,16 @@ panaro_l1d,wire_length_um,783370
 panaro_l1d_eco,bench_load_bytes_per_cycle,16
 panaro_l1d_eco,bench_load_to_use_cycles,4
 panaro_l1d_eco,bench_stores_per_cycle,0.5
-panaro_l1d_eco,cell_area_um2,6937.05
+panaro_l1d_eco,cell_area_um2,6730.62
 panaro_l1d_eco,core_area_um2,59210.4
 panaro_l1d_eco,die_area_um2,61265.9
 panaro_l1d_eco,excepted_endpoints,164
 panaro_l1d_eco,exceptions,10
-panaro_l1d_eco,hold_slack_ns,0.003226
+panaro_l1d_eco,hold_slack_ns,0.004643
 panaro_l1d_eco,max_delays_ns,1
 panaro_l1d_eco,period_ns,1.111
-panaro_l1d_eco,power_mw,110.442
-panaro_l1d_eco,setup_slack_ns,0.007185
+panaro_l1d_eco,power_mw,108.573
+panaro_l1d_eco,setup_slack_ns,0.013323
 panaro_l1d_eco,synth_cells,33299
 panaro_l1d_eco,timed_endpoints,39032
-panaro_l1d_eco,wire_length_um,789567
+panaro_l1d_eco,wire_length_um,783741

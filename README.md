@@ -11,7 +11,8 @@ on the run.
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of run `clock_radius` (flow of commit bc48ec6), 259.5 x
+*Routed layout of the base revision of run `clock_radius` (flow of commit bc48ec6; run
+`eco_session` rebuilt the same database byte for byte), 259.5 x
 228.2 um core: data macros (blue) in mirrored pairs along the north and south
 edges, tag banks in a column and the page-number macro at the east end of the
 center band, registers green, other cells grey, clock buffers and gates red
@@ -20,71 +21,64 @@ corner to the root at the die center.*
 
 ## Status
 
-The base revision is signed off on run `clock_radius`: one `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit bc48ec6 with an empty
-`build/` built it from synthesis to GDS, ran the sign-off command on it and
-ran the project's own checks ([runs/clock_radius.rst](runs/clock_radius.rst)).
+Both revisions are signed off on run `eco_session`, a clean checkout with
+an empty `build/`: `make finish` built the base revision from synthesis to
+GDS at commit fd75a59, the checkout was fast-forwarded to commit 0853fd6
+(which changes only the ECO scripts), and `make signoff
+SIGNOFF_ARGS=--record ECO_THREADS=8` kept the base stages by their content
+hashes, applied the ECO script to the routed base database, ran the
+sign-off command on each revision and the project's own checks on both;
+every step passed
+([runs/eco_session.rst](runs/eco_session.rst)). The base database is byte
+for byte that of the earlier run `clock_radius` (commit bc48ec6), whose
+record gives the flow's figures ([runs/clock_radius.rst](runs/clock_radius.rst)).
+Release 1.0 is tag `v1.0` ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
-- `signoff/panaro_l1d.toml`: SIGNOFF PASS, 27 groups passing. The `lock`
-  group was not applicable in that checkout, because the original of the
-  locked limits is not reachable from its location; in the working checkout,
-  on the same limits file, `signoff run signoff/panaro_l1d.toml --only lock`
-  passed.
-- The project's checks passed on it: the clock script (insertion 327.3 ps at
-  SS, skew 63.9 ps at FF, SLVT share 10.0%), the scan shift of all 16 chains
-  of the final netlist, the four-state reset check on the RTL and the final
-  netlist, the hold loop (+295.8 ps) and the floorplan check. The same steps
-  passed again in a second `make signoff` on that checkout after the ECO
-  script's first fix (commit 4ffbb5f), with the flow's stages kept by their
-  content hashes.
-- `make handoff`'s base views of this layout were written and the view
-  check passed on them (Liberty insertion of `clk` 301.7 ps at SS and
-  230.7 ps at FF).
+- `signoff/panaro_l1d.toml` (base): SIGNOFF PASS, 28 groups passing.
+- `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing,
+  `frozen` and `goals` among them (12 cells added, none moved, removed or
+  resized; 142 nets rerouted).
+- The project's checks passed on both: the clock script, the scan shift of
+  all 16 chains of the final netlist, the four-state reset check on the
+  final netlist (and the RTL), the hold loop, and on the base the floorplan
+  check.
+- `make handoff` wrote the views of both revisions from the same databases
+  and the view check passed on each (Liberty insertion of `clk` 301.7 ps at SS and 230.7 ps at FF in both).
 - signoff/pending is empty.
 
-Open:
+Open: nothing that the requirements ask for. The known weaknesses below
+stay, and the ECO route's pin without access point (DRT-1231 on a
+scan-enable pin that the ECO does not touch) is handled by the ECO route
+script but its cause in the router was not analysed.
 
-- The ECO revision on `clock_radius`. In `make signoff` its route stopped on
-  a scan-enable pin without access point (DRT-1231). Commit 4ffbb5f clears
-  the nets beside such a pin, after which the route ended with 156 markers
-  that the incremental route no longer worked on; commit 61e0d17 routes the
-  nets at the markers again, and each such route came back to the same 156
-  markers, which stand around the new cells and were there already before
-  the access error; their cause is not yet found, so the ECO revision is not
-  signed off on this layout. It was
-  signed off on the earlier layout `route_mouth` (SIGNOFF PASS, 29 groups),
-  where the project's clock script missed insertion at SS (354.2 ps) and
-  skew at FF (85.6 ps); the ECO column below is that run's.
-- Release 1.0 is not made, since it waits for the ECO revision on this
-  layout and one `make signoff` that passes both revisions.
-
-Figures rest on the runs recorded in [runs/](runs/README.rst): the base column on `clock_radius` (flow of commit bc48ec6), the ECO column on the ECO revision applied to `route_mouth` (flow of commit 890554a) and signed off there. Every figure
+Figures rest on run `eco_session` (flow of commit 0853fd6). Every figure
 with an SRAM on its path, the clock figures at the SRAM pins, the drop and
 the power rest on the SRAMs' typical-only views and are estimates.
 
-| Target | Limit | Base revision (`clock_radius`) | ECO revision (`route_mouth`) | Source |
+| Target | Limit | Base revision | ECO revision | Source |
 | --- | --- | --- | --- | --- |
-| Load bandwidth | 16 bytes per cycle | 16.0 | 16.0 | sign-off bench `test=workload` (the ECO bench on route_mouth) |
+| Load bandwidth | 16 bytes per cycle | 16.0 | 16.0 | sign-off bench `test=workload` |
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +13.2 ps func, +662 ps shift (met) | +7.2 ps routed, both modes (route_mouth) | sign-off slack |
-| Hold at FF | WNS >= 0 | +5.5 ps, both modes (met) | +3.2 ps routed, both modes (route_mouth) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +295.8 ps | +283.7 ps (route_mouth) | hold-loop script |
-| Clock insertion delay | at most 350 ps | 327.3 ps at SS, 247.0 ps at FF (met) | 354.2 ps at SS (over), 277.7 ps at FF (route_mouth) | clock script |
-| Clock skew, all sinks | at most 80 ps | 67.7 ps at SS, 63.9 ps at FF (met) | 79.6 ps at SS, 85.6 ps at FF (over) (route_mouth) | clock script |
-| Clock slew at TT | at most 60 ps | sign-off clocks pass; 50.3 ps worst on the post-route stage's extraction | sign-off clocks pass (route_mouth) | sign-off clocks, post-route stage |
-| SLVT share of cells | at most 28% | 10.0% | 11.8% (route_mouth) | clock script |
-| Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree (one new sink) and V7 to M9 (route_mouth) | floorplan check; ECO sign-off `frozen` |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 0 markers after the ECO route on route_mouth; open on clock_radius | flow logs, sign-off routing |
-| DRC | no marker beyond a stock block's | pass | pass (route_mouth) | sign-off drc |
-| LVS | clean | pass | pass (route_mouth) | sign-off lvs |
-| Static IR drop | at most 2% per rail | 1.15% VDD, 0.96% VSS (met, estimate) | pass (estimate, route_mouth) | sign-off ir |
-| ECO size | at most 200 cells added, 400 moved |  | 12 added, 0 moved by the script; sign-off goals pass (route_mouth) | ECO script, sign-off goals |
-| ECO equivalence | proved |  | pass, final netlist against the patched synthesis (route_mouth) | ECO sign-off equiv |
-| Power | none set | 108.25 mW at TT (estimate) | 110.44 mW at TT (estimate, route_mouth) | sign-off power, workload activity |
-| Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met, route_mouth) | sign-off electrical |
-| Scan chains | 16, flushed | 16 chains, 8,109 flip-flops, shift passes | 16 chains, 8,110 flip-flops, shift passes (route_mouth) | scan shift of the final netlist |
-| Cell area | none set | 6,728.8 um2 | 6,937 um2 (route_mouth) | sign-off size |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +13.2 ps func, +662 ps shift (met) | +13.3 ps func, +662 ps shift (met) | sign-off slack |
+| Hold at FF | WNS >= 0 | +5.5 ps, both modes (met) | +4.6 ps, both modes (met) | sign-off slack |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +295.8 ps | +292.7 ps | hold-loop script |
+| Clock insertion delay | at most 350 ps | 327.3 ps at SS, 247.0 ps at FF (met) | 327.4 ps at SS, 247.1 ps at FF (met) | clock script |
+| Clock skew, all sinks | at most 80 ps | 67.7 ps at SS, 63.9 ps at FF (met) | 67.6 ps at SS, 63.9 ps at FF (met) | clock script |
+| Clock slew at TT | at most 60 ps | sign-off clocks pass; 50.3 ps worst | sign-off clocks pass; 50.3 ps worst | sign-off clocks |
+| SLVT share of cells | at most 28% | 10.0% | 10.0% | clock script |
+| Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree (one new sink) and V7 to M9 | floorplan check; ECO sign-off `frozen` |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 0 markers after the ECO route's second session (met) | flow logs, sign-off routing |
+| DRC | no marker beyond a stock block's | pass | pass | sign-off drc |
+| LVS | clean | pass | pass | sign-off lvs |
+| Static IR drop | at most 2% per rail | 1.15% VDD, 0.96% VSS (met, estimate) | 1.15% VDD, 0.96% VSS (met, estimate) | sign-off ir |
+| ECO size | at most 200 cells added, 400 moved |  | 12 added, 0 moved (met) | sign-off frozen and goals |
+| ECO equivalence | proved |  | pass, final netlist against the patched synthesis | ECO sign-off equiv |
+| Port latencies | as the base | 4-cycle load-to-use | 4-cycle load-to-use in the workload run; per-outcome cycles not compared by a separate check | ECO sign-off bench |
+| Power | none set | 108.25 mW at TT (estimate) | 108.57 mW at TT (estimate) | sign-off power, workload activity |
+| Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met) | sign-off electrical |
+| Scan chains | 16, flushed | 16 chains, 8,109 flip-flops, shift passes | 16 chains, 8,110 flip-flops, shift passes | scan shift of the final netlist |
+| Cell area | none set | 6,728.8 um2 | 6,730.6 um2 | sign-off size |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
@@ -102,7 +96,10 @@ layout only after the post-route stage splits the leaves behind the small
 clock gates (in `clock_radius` 59 clock pins read over 52 ps and the worst
 82.8 ps before the split, 50.3 ps after). The post-route stage's first two
 rounds route far more than they change and read 54 to 68 ps of setup worse
-than their own estimate; the third round's swaps close it.
+than their own estimate; the third round's swaps close it. The post-route stage of the base flow (`flow/route_repair.tcl`) still
+routes again in the same OpenROAD session after DRT-1231, where the ECO
+route found the router's state left behind; no base run has met that case
+since, and it was not changed.
 
 ## How it was closed
 
@@ -119,6 +116,7 @@ was worked at its cause:
 | RTL check | synthesis without state recoding | sign-off rtl passes |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
 | Slew at every corner | 10% margin at global route, slew repair after routing, buffers for the loads that extraction reads over the limit, taps and select cells out of the channel mouths | no pin over the limit at sign-off |
+| ECO route | new flip-flop on its leaf's scan enable; each detailed route in an OpenROAD session of its own, after the router kept stale state in the session that stopped on DRT-1231 | 0 markers in the second session (`eco_session`) |
 
 Also closed: the specification and its review table, the two protocol
 models, the reference model, the RTL of every unit (frozen, see below), the
@@ -173,3 +171,4 @@ stage is redone when the content of its inputs changes.
 - [Microarchitecture](doc/microarchitecture.rst): array arbitration, background work and assertions
 - [Design review](doc/design_review.rst): faults found in the plan, their fixes and their tests
 - [Integration notes](doc/integration.rst): pins, clocks, resets, scan and hand-off views
+- [Release 1.0](doc/release_1.0.rst): the release's commit, verdicts and figures of both revisions
