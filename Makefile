@@ -7,6 +7,7 @@ SIGNOFF_THREADS ?= 6
 
 include flow/flow.mk
 include flow/eco.mk
+include scripts/latency/latency.mk
 include flow/clock.mk
 include flow/handoff.mk
 include scripts/checks.mk

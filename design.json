@@ -73,7 +73,7 @@
       "+test=coherence",
       "+test=translation",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg,latency",
       "+test=flush",
       "+test=replacement"
     ]

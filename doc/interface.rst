@@ -510,3 +510,75 @@ Number   Name              Access  Contents
 =======  ================  ======  ==================================================
 
 Other register numbers read 0 and ignore writes.
+
+Latencies
+---------
+
+The table gives the latency of each kind of access that meets an idle cache,
+as the testbench run ``test=latency`` measures it at the ports. Counts are in
+cycles of ``clk``, except for the register port, whose counts are in cycles of
+``reg_clk``. A core request is counted from the cycle in which it is first
+presented to the cycle of its ``done``. In that run the L2 takes every line
+request, write-back beat and snoop response at once. It sends the first beat
+of a fill four cycles after it takes the line request and each further beat as
+soon as the cache is ready, in chunk order in both revisions. The DTLB answers
+a translation request four cycles after it takes it. The register counts
+depend on the phase between ``clk`` and ``reg_clk``, so every case starts at
+the same phase of the two clocks.
+
+========================  =========================================================  ====  ====
+Outcome                   Access, and what is counted                                Base  ECO
+========================  =========================================================  ====  ====
+``load_hit``              load that hits                                             4     4
+``load_miss``             load that misses, with its chunk in the fill's last beat   31    31
+``store_hit``             store that hits a line in E                                4     4
+``store_miss``            store that misses, with its chunk in the fill's last beat  31    31
+``shootdown``             ``tlb_sd`` from the rise of valid to the transfer          0     0
+``dtlb_refill``           load of a present line whose page was shot down            19    19
+``snoop_hit``             snoop that invalidates a line in E, from its transfer to   7     7
+                          the transfer of its response
+``snoop_miss``            snoop of an absent line of a page in the page-number       6     6
+                          cache, counted the same way
+``writeback``             load that replaces a line in M, to the transfer of the     21    21
+                          fourth ``l2_wb`` beat
+``reg_read``              read of a counter, from the rise of ``reg_req`` to the     4     4
+                          rise of ``reg_ack``
+``reg_write``             write of a counter, counted the same way                   4     4
+``load_fill_wait``        load of a line in fill whose held access waits for the     34    34
+                          last beat
+``store_fill_wait``       store to a line in fill whose held access waits for the    34    34
+                          last beat
+``load_miss_first_beat``  load that misses, with its chunk in the fill's first beat  25    37
+``load_fill_set``         load of a chunk that a fill in progress has written        4     39
+``store_fill``            store to a chunk that a fill in progress has written       4     39
+========================  =========================================================  ====  ====
+
+In ``load_fill_wait``, ``store_fill_wait``, ``load_fill_set`` and
+``store_fill`` the held access is a load that misses, and the L2 pauses its
+fill after the first beat. A second access, to chunk 0 of the line, is
+presented 12 cycles after that beat, and the L2 sends the other beats 20
+cycles after that. The count is that of the second access. In the two wait
+cases the held load is for chunk 3, so the second access is replayed until the
+held load completes. In ``load_fill_set`` and ``store_fill`` the held load is
+for chunk 0, and the base revision serves the second access from the chunk
+already written.
+
+The only difference allowed between the revisions is the one that the ECO
+revision specifies, in which an access that reads the set of a fill in
+progress is held until the fill's last beat (see `Held accesses and
+misses`_). So
+``load_miss_first_beat``, ``load_fill_set`` and ``store_fill`` may take longer
+in the ECO revision, but no longer than the base revision would take had they
+waited for that beat. That limit is the cycle of the case's last beat in the
+base revision plus the delay from the last beat to the ``done`` in the
+matching wait case (``load_miss``, ``load_fill_wait`` or ``store_fill_wait``),
+and it is 34 cycles for each of the three. The fill's last beat must not come
+later than in the base revision, and every other count must be the same in
+both.
+
+The ECO revision as measured takes longer than this limit. Once the fill
+has written as many beats as the base revision needs for the held chunk, the
+held access reads the array in three cycles out of four until the fill ends,
+and the beat writes wait for the fourth. The last beat is then taken two or
+three cycles later than in the base revision, and the three accesses complete
+in 37 and 39 cycles.

@@ -1453,11 +1453,13 @@
     check_counters(1'b1);
   endtask
 
+  `include "panaro_l1d_tb_latency.svh"
+
   // ------------------------------------------------------------------
   // Dispatch
   // ------------------------------------------------------------------
-  task automatic run_test();
-    case (test_name)
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "order": test_order();
@@ -1467,6 +1469,24 @@
       "reset_reg": test_reset_reg();
       "flush": test_flush();
       "replacement": test_replacement();
-      default: fail("setup", $sformatf("unknown test %s", test_name));
+      "latency": test_latency();
+      default: fail("setup", $sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run the tests of a list such as reset_reg,latency one after the other
+  task automatic run_test();
+    string names[$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[k]) begin
+      test_name = names[k];
+      run_one(test_name);
+    end
   endtask
