@@ -256,6 +256,76 @@ response registers. A corridor through the middle of the south row carries
 the ``tlb_``, ``reg_`` and ``scan_`` signals to the band. Placement density
 near the hold logic is kept low, to leave free sites for the ECO's cells.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries islands of spare cells, so that a change approved after the
+base layers are committed, as the fill-order change may be, can be made in
+metal alone. The islands are sized from the changes that the block can expect.
+The fill-order change needs one flip-flop and eleven gates on the hold term
+beside the hold logic. Mapped onto the gates below, it takes one flip-flop,
+two inverters, six XOR2, three NOR2, two NAND2 and two OA21. A change of like
+size in any other unit (tag check and way select, store merge, page-number
+cache and its walk, L2 port, DTLB, register port) is taken to need about a
+dozen two-input gates, a flip-flop, and an inverter or buffer to drive a
+longer net.
+
+Each island holds the cells below, all LVT, since a change on the hold loop
+needs their speed, in two rows about 4 um wide. Every input is tied to the
+island's tie cell and every output is left open. The gates are marked not to
+be touched, so that repair, resizing and buffering leave them as placed.
+
+==========  =====  ============================================
+Cell        Count  Use
+==========  =====  ============================================
+SDFHx1      1      a register, on a clock leaf and in a chain
+XOR2x1      2      compares and parity
+NAND2x1     2      any function, with NOR2 and the inverters
+NOR2x1      2
+AOI22x1     1      two-way select
+OA21x2      1      a term joined to an existing net
+INVx2       2      polarity
+BUFx4f      1      a longer net
+TIELOx1     1      ties every input of the island
+==========  =====  ============================================
+
+The islands stand on a grid of 30 um over every region of standard-cell rows
+(the side bands, the center band, the pin channels and the corridors), and of
+15 um in two denser regions: beside the hold logic (the north half of the
+center band, from 40 um west to 15 um east of the tag column) and beside the
+response registers (the band's west end, up to the middle of the second pin
+channel). An anchor on a macro or within 3 um of one is dropped. That gives
+79 islands, 19 of them dense, with 1,027 cells and 125.5 um2 of cell area, 2%
+of the placed cell area. ``flow/spare_islands.tcl`` computes the anchors from
+the macros by query, and ``flow/spare_place.tcl`` places each island in the
+nearest two free rows to its anchor, fixed, before global placement. The
+cells are named ``spare_<island>_<kind>_<index>``.
+
+A grid of 30 um leaves every point within 30 um of an anchor (15 um across
+and 15 um along), and an island may stand up to 6 um from its anchor, so the
+reach from any logic cell to its nearest island is at most 36 um, and 21 um
+in the dense regions. The floorplan check measures it. A wire of 36 um at
+about 0.15 fF/um adds 5.4 fF, which an x1 gate drives in about 27 ps at SS
+(5 ps/fF in the SS view), plus about 4 ps of wire delay. A spare gate one
+reach away from its driver therefore costs about 31 ps, and 18 ps in the
+dense regions. The fill-order change has four gate levels on the loop, whose
+spares in the dense islands lie within one reach of each other, so its wires
+cost about 40 to 70 ps on top of its gates. That fits in the 100 ps that the
+base keeps on the hold loop.
+
+Only the islands of the center band hold the flip-flop. Outside the band the
+registers are the capture registers behind their way's clock gate, and the
+nearest ungated clock leaf lies up to 115 um away, so a flip-flop there would
+need clock wiring of its own. The spare flip-flops are stitched into the scan
+chains with the other registers, so that the change needs no scan wiring and
+the chains test them too. The tree builder does not see them: they are taken
+off ``clk`` before the tree is built and, once it stands, each joins the
+nearest ungated register leaf as one more sink. They are left out when the
+leaves are balanced, so that they neither set the latest arrival nor get
+delay buffers. The spare flip-flops are not marked to be left untouched,
+because the tree builder, the chain stitching and the hold repair stop on
+such a flip-flop, so the floorplan check holds them to their cell instead.
+
 Pins
 ~~~~
 
@@ -632,7 +702,9 @@ Netlist and layout            an ECO script on the routed base database
 Macros, pins, power grid      frozen
 Clock tree                    frozen, the new flip-flops join existing leaves
 Scan                          the new flip-flops join existing chains
-Cells                         at most 200 added and at most 400 moved
+Cells                         at most 200 added and at most 400 moved; the
+                              change uses spare cells and adds or moves none
+Base layers                   frozen, the change is made in metal
 ============================  ==================================================
 
 The base RTL and scripts stay as they are, so that make rebuilds the base
@@ -645,12 +717,21 @@ registers it once more at P3 (``u_array_ctrl.p3_fill_active``) and compares
 the access's set at P3 with the fill's set, which has its own register. A
 match joins the hold term and sends the held access to the fill wait, so
 every access that read the set of a fill in progress completes only with a
-read after the last beat. ``flow/eco_apply.tcl`` adds the flip-flop, an
-inverter, six XOR2, an OR4, an OR3 and two OA21 (12 cells) by name, hangs
-the flip-flop on the clock leaf of ``hold_pre`` and links it into the scan
-chain that passes there. ``signoff/panaro_l1d_eco.toml`` signs the result
-off with a ``[frozen]`` table against the routed base database and goals of
-at most 200 cells added and 400 moved.
+read after the last beat.
+
+The change is made in metal alone, on the spare cells of the base (see
+Spare cells). ``flow/eco_apply.tcl`` maps the changed logic onto spares and
+takes, for each gate, the nearest unused spare of its kind to the cells that
+it connects: a spare flip-flop for ``p3_fill_active``, on its own clock leaf
+and scan chain, with an inverter ahead of its D, six XOR2 for the set
+compare, three NOR2 and two NAND2 for the fill hold with an inverter for the
+fill-seen flag, and two OA21 that join the fill hold to ``hold_pre`` and
+``collision``. Each spare's inputs leave the island's tie net, and only the
+nets whose pins changed are routed again. No cell is added, removed, moved
+or resized, and the fill stays where it is, which
+``signoff/panaro_l1d_eco.toml`` checks with ``base_layers`` in its
+``[frozen]`` table, besides ports, pins, pin order, outline, clock tree and
+the supply layers above M7.
 
 Verification
 ------------

@@ -149,9 +149,6 @@ proc plan_clock_split {slews} {
   return $plan
 }
 
-# Plan the split on the routed database
-set ::clock_split_plan [plan_clock_split [measure_clock_slew $::env(RESULTS_DIR)/5_route_base.odb $spef_file base]]
-
 # Add the planned leaves and return their cells and the pins of their nets
 # A second buffer of the driver's master takes the same input and is placed at
 # the middle of the far group, which moves to a new clock net. The clock

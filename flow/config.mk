@@ -57,6 +57,20 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # Placement
+# Spare cell islands, fixed in the rows ahead of global placement. The
+# island pitch is 30 um, and 15 um beside the hold logic and the response
+# registers. Each island holds the cells below, low threshold voltage, and
+# one tie cell that ties every input. Only the islands of the center band
+# hold the flip-flop: elsewhere the nearest ungated clock leaf lies up to
+# 115 um away.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_place.tcl
+export SPARE_PITCH = 30
+export SPARE_DENSE_PITCH = 15
+export SPARE_FLAVOR = L
+export SPARE_ISLAND_SOUTH = SDFHx1 XOR2x1 NAND2x1 NOR2x1 INVx2
+export SPARE_ISLAND_NORTH = XOR2x1 OA21x2 AOI22x1 NAND2x1 NOR2x1 INVx2 BUFx4f
+export SPARE_TIE = TIELOx1
+export SPARE_FLOP_REGIONS = band hold response
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place.tcl
@@ -115,6 +129,9 @@ export CLOCK_LEAF_SINKS = 16
 export CLOCK_LEAF_RADIUS = 20
 export CLOCK_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_SKEW_GOAL = 60
+# Leaves of the way_hit registers get a delay only when more than 70 ps early
+export CLOCK_EARLY_SINKS = u_tag_check.way_hit*
+export CLOCK_EARLY_GOAL = 70
 export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
@@ -169,6 +186,8 @@ export POST_ROUTE_SLOW_LOAD_BUFFER = BUFx4f_ASAP7_75t_R
 export POST_ROUTE_SPREAD_MARGIN = 0
 export POST_ROUTE_SPREAD_PADDING = 2
 export POST_ROUTE_ACCESS_RETRIES = 3
+# Route sessions a round may take, each one detailed route
+export POST_ROUTE_SESSIONS = 8
 export POST_ROUTE_REPAIR_RETRIES = 20
 # Split every clock leaf with a pin over this slew at TT, in ps. It stands
 # 8 ps inside the sign-off limit, because the split is judged on the routed

@@ -40,6 +40,29 @@ foreach net [$block getNets] {
 if {[llength $leaves] == 0} { error "no leaf buffer of the clk register tree found" }
 puts "Clock tree: [llength $leaves] leaf buffers drive ungated registers"
 
+# Hang each spare flip-flop on the nearest leaf of four sinks or more
+# A net of fewer registers can be a branch above the leaves, which the tree
+# builder left with a register or two. Only the islands of the center band
+# hold a flip-flop, and there a free leaf is near.
+foreach name $::spare_clock_pins {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] spare_x spare_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net x y registers
+    if {$registers < 4} continue
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  puts [format "  %-20s on %-48s %5.1f um from its buffer" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "Clock tree: [llength $::spare_clock_pins] spare flip-flops hung on their nearest leaves"
+
 # Give each SRAM clock pin a buffer beside the nearest leaf
 # The pin takes 25 fF, as much as a whole leaf of registers, so it gets its
 # own buffer, fed from the net that feeds the leaf and placed just outside
@@ -90,7 +113,9 @@ read_sdc $::env(FLOW_FUNC_SDC)
 estimate_parasitics -placement
 
 # Return {net latest} for every net that drives sinks of clk, with the
-# latest rising arrival of clk on it at the slow corner
+# latest rising arrival of clk on it at the slow corner. The spare
+# flip-flops are left out, so that they neither set the latest arrival nor
+# get delay buffers of their own.
 proc clock_leaf_arrivals {} {
   sta::worst_slack_cmd max
   set pins [all_registers -clock_pins]
@@ -99,6 +124,7 @@ proc clock_leaf_arrivals {} {
   }
   set leaves {}
   foreach pin $pins {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -119,10 +145,24 @@ proc clock_leaf_arrivals {} {
 # The tree builder balances neither the gated trees against the free
 # registers nor the SRAM buffers against either. Every leaf whose sinks all
 # arrive more than the skew goal ahead of the latest sink at the slow corner
-# gets one more buffer ahead of its sinks, for a few rounds.
+# gets one more buffer ahead of its sinks, for a few rounds. Where the net
+# also feeds buffers or gates, only its sinks go behind the new buffer: with
+# every load moved, a leaf input that also fed an SRAM buffer took the SRAM
+# later each round, and the latest arrival rose from 351 to 395 ps.
+# The leaves of the way_hit registers are delayed only when they arrive
+# more than their own goal early. The way select runs from these registers
+# to the response registers across the band, the longest register path of
+# the block, so they launch early as far as the skew limit allows.
 set skew_goal $::env(CLOCK_SKEW_GOAL)
 set delay_cell $::env(CLOCK_DELAY_CELL)
+proc leaf_goal {net} {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[string match $::env(CLOCK_EARLY_SINKS) [get_full_name [get_cells -of_objects $pin]]]} { return $::env(CLOCK_EARLY_GOAL) }
+  }
+  return $::env(CLOCK_SKEW_GOAL)
+}
 set delayed 0
+
 for {set round 1} {$round <= 3} {incr round} {
   set leaves [clock_leaf_arrivals]
   if {[dict size $leaves] == 0} { error "no sink of clk has an arrival at the slow corner" }
@@ -130,13 +170,23 @@ for {set round 1} {$round <= 3} {incr round} {
   set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
   set early {}
   dict for {net time} $leaves {
-    if {$time < $latest - $skew_goal} { lappend early $net }
+    if {$time < $latest - [leaf_goal $net]} { lappend early $net }
   }
   puts [format "Clock balance round %d: leaves from %.1f to %.1f ps, %d more than %.0f ps early" \
     $round $earliest $latest [llength $early] $skew_goal]
   if {[llength $early] == 0} break
   foreach net $early {
-    insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clk_delay_buf -net_name clk_delay
+    set sinks {}
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    foreach pin $loads {
+      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] ||
+          [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend sinks $pin }
+    }
+    if {[llength $sinks] == [llength $loads]} {
+      insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clk_delay_buf -net_name clk_delay
+    } else {
+      insert_buffer -net $net -load_pins $sinks -buffer_cell $delay_cell -buffer_name clk_delay_buf -net_name clk_delay
+    }
     incr delayed
   }
   estimate_parasitics -placement

@@ -31,6 +31,19 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $::sram_clock_pins] != 24} { error "took [llength $::sram_clock_pins] SRAM clock pins off clk, expected 24" }
 puts "Clock tree: 24 SRAM clock pins taken off clk"
 
+# Take the spare flip-flops off clk
+# Some islands stand where no register is, in the side bands and the channel
+# ends, and a tree that reached them there made the latest leaf 33 ps later.
+# Each spare flip-flop joins the nearest register leaf once the tree is built.
+set ::spare_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match spare_* [$inst getName]]} continue
+  lappend ::spare_clock_pins [$inst getName]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $::spare_clock_pins] spare flip-flops taken off clk"
+
 # Clock cells and spacing of the trunk repeaters
 set clock_cell $::env(CLOCK_TRUNK_CELL)
 set gate_driver_cell $::env(CLOCK_GATE_DRIVER_CELL)

@@ -23,13 +23,14 @@ SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_PROJECT)/cons
 SYNTH_SETTINGS = Synthesis|Timing corners
 FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
 FLOORPLAN_SETTINGS = Floorplan|Macro placement|Power grid
-PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/set_rc.tcl
+PLACE_INPUTS = $(FLOW_DIR)/spare_islands.tcl $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/set_rc.tcl
 PLACE_SETTINGS = Pins|Placement
 CTS_INPUTS = $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl $(FLOW_DIR)/scan_restitch.tcl \
   $(FLOW_PROJECT)/constraints/panaro_l1d_func.sdc $(FLOW_PROJECT)/constraints/panaro_l1d_flow.sdc
 CTS_SETTINGS = Clock tree
 ROUTE_SETTINGS = Routing
-ROUTE_REPAIR_INPUTS = $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/clock_leaf_split.tcl
+ROUTE_REPAIR_INPUTS = $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_repair_edit.tcl $(FLOW_DIR)/route_session.tcl \
+  $(FLOW_DIR)/clock_leaf_split.tcl
 ROUTE_REPAIR_SETTINGS = Post-route repair
 FINISH_INPUTS = $(FLOW_DIR)/final_rc.tcl
 FINISH_SETTINGS = Finishing
@@ -53,7 +54,7 @@ define flow_stage
 endef
 
 .PHONY: synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
-  check-floorplan-routed layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
+  check-floorplan-routed check-floorplan-spare-bad layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
   placed-timing layout-image flow-checks-bad
 
 synth:
@@ -86,7 +87,9 @@ route: grt
 
 route-repair: route
 	$(call flow_stage,route-repair,$(FLOW_STAMPS)/route $(ROUTE_REPAIR_INPUTS),$(ROUTE_REPAIR_SETTINGS),$(FLOW_RESULTS)/5_route.odb,\
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
+	  rm -f $(FLOW_RESULTS)/5_route.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair && \
+	  test -s $(FLOW_RESULTS)/5_route.odb)
 
 finish: route-repair
 	$(call flow_stage,finish,$(FLOW_STAMPS)/route-repair $(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,\
@@ -108,6 +111,20 @@ check-floorplan-bad: place
 	@grep -q "^FAIL  routing_layers" $(FLOW_WORK)/check_floorplan_bad.log || { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan failed on the bad input, as it must"
 
+# Show the check failing on a placement whose spare NAND2 has lost its tie
+check-floorplan-spare-bad: place
+	@echo "check_floorplan on a placement with spare_40_nand2_0/A off its tie cell, which must fail"
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/spare_untied.odb \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/tests/cases/spare_untie.tcl
+	@if CHECK_ODB=$(FLOW_WORK)/spare_untied.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/check_spare_bad.log 2>&1; then \
+	  cat $(FLOW_WORK)/check_spare_bad.log; echo "check_floorplan passed a bad input"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(FLOW_WORK)/check_spare_bad.log
+	@grep -q "^FAIL  spare_islands .*spare_40_nand2_0/A not tied" $(FLOW_WORK)/check_spare_bad.log || \
+	  { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan found the untied spare input, as it must"
+
 # Placed timing at SS and the hold loop on its own
 placed-timing: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/placed_timing.tcl
@@ -118,7 +135,7 @@ hold-loop: place
 # Continuous integration: synthesis through detailed placement, then the checks
 # four at a time, each on two threads
 ci-place: place
-	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop
+	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad check-floorplan-spare-bad hold-loop
 
 flow-checks: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_placed.tcl
@@ -219,6 +236,7 @@ signoff: finish
 	-$(PROJECT_MAKE) eco-scan-shift || touch $(SIGNOFF_FAILED)/scan-shift-eco
 	-$(PROJECT_MAKE) check-clock FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || touch $(SIGNOFF_FAILED)/check-clock-eco
 	-$(PROJECT_MAKE) eco-hold-loop || touch $(SIGNOFF_FAILED)/hold-loop-eco
+	-$(PROJECT_MAKE) latency || touch $(SIGNOFF_FAILED)/latency
 	@failed="$$(ls $(SIGNOFF_FAILED))"; if [ -n "$$failed" ]; then echo "Sign-off steps failed:" $$failed; exit 1; fi
 	@echo "Every sign-off step passed"
 

@@ -42,6 +42,13 @@ set horizontal_pin_layers [setting IO_PLACER_H {M[1-9]( M[1-9])*}]
 set vertical_pin_layers [setting IO_PLACER_V {M[1-9]( M[1-9])*}]
 set halo_x [setting MACRO_ROWS_HALO_X {[0-9]+(\.[0-9]+)?}]
 set halo_y [setting MACRO_ROWS_HALO_Y {[0-9]+(\.[0-9]+)?}]
+set spare_pitch [setting SPARE_PITCH {[0-9]+(\.[0-9]+)?}]
+set spare_dense_pitch [setting SPARE_DENSE_PITCH {[0-9]+(\.[0-9]+)?}]
+set spare_flavor [setting SPARE_FLAVOR {[A-Z]+}]
+set spare_south [setting SPARE_ISLAND_SOUTH {[A-Za-z0-9]+( [A-Za-z0-9]+)*}]
+set spare_north [setting SPARE_ISLAND_NORTH {[A-Za-z0-9]+( [A-Za-z0-9]+)*}]
+set spare_tie [setting SPARE_TIE {TIE(LO|HI)x[0-9]+}]
+set spare_flop_regions [setting SPARE_FLOP_REGIONS {[a-z_]+( [a-z_]+)*}]
 
 # Check routing layers
 verdict routing_layers [expr {$top_layer eq "M7" && [string index $bottom_layer 1] <= 7}] "signals on $bottom_layer to $top_layer"
@@ -321,6 +328,141 @@ set allowed [expr {max(3, [tcl::mathop::+ {*}$core_chains] / 1500)}]
 if {$spread > $allowed} { lappend chain_problems "clk chains differ by $spread flip-flops" }
 verdict scan_chains [expr {$chain_problems eq ""}] \
   [expr {$chain_problems eq "" ? "16 chains of $chain_lengths flip-flops" : [join [lrange $chain_problems 0 5] ", "]}]
+
+# Check the spare islands against their plan
+# Each island stands within 6 um of its anchor, holds its cells fixed with
+# every input on the island's tie cell, and leaves every output open. A spare
+# flip-flop takes its clock from the clk tree and its scan enable from the
+# scan_en tree, and its output drives only its scan successor.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow spare_islands.tcl]
+set anchors [spare_island_anchors $spare_pitch $spare_dense_pitch]
+set full_masters [lsort [lmap name [concat $spare_tie $spare_south $spare_north] { format %s_ASAP7_75t_%s $name $spare_flavor }]]
+set gate_masters [lsort [lmap name [concat $spare_tie $spare_south $spare_north] { expr {[string match SDF* $name] ? [continue] : [format %s_ASAP7_75t_%s $name $spare_flavor]} }]]
+set spare_flops 0
+set islands {}
+set spare_area 0.0
+set spare_total 0
+foreach inst $cells {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> number]} continue
+  dict lappend islands $number $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr spare_total
+}
+
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq $port}] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+set island_problems {}
+set island_centers {}
+foreach anchor $anchors {
+  lassign $anchor number anchor_x anchor_y region
+  if {![dict exists $islands $number]} { lappend island_problems "island $number missing"; continue }
+  set members [dict get $islands $number]
+  set masters [lsort [lmap inst $members { [$inst getMaster] getName }]]
+  set wanted_masters [expr {$region in $spare_flop_regions ? $full_masters : $gate_masters}]
+  if {$masters ne $wanted_masters} { lappend island_problems "island $number holds $masters" }
+  if {$region in $spare_flop_regions} { incr spare_flops }
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  set tie ""
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [um [$box xMin]])}]
+    set y_min [expr {min($y_min, [um [$box yMin]])}]
+    set x_max [expr {max($x_max, [um [$box xMax]])}]
+    set y_max [expr {max($y_max, [um [$box yMax]])}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend island_problems "[$inst getName] not fixed" }
+    if {[string match TIE* [[$inst getMaster] getName]]} { set tie $inst }
+  }
+  set center_x [expr {($x_min + $x_max) / 2}]
+  set center_y [expr {($y_min + $y_max) / 2}]
+  lappend island_centers [list $center_x $center_y]
+  if {abs($center_x - $anchor_x) + abs($center_y - $anchor_y) > 6.0} {
+    lappend island_problems [format "island %d at (%.1f, %.1f), planned at (%.1f, %.1f)" $number $center_x $center_y $anchor_x $anchor_y]
+  }
+  if {$tie eq ""} { lappend island_problems "island $number has no tie cell"; continue }
+  set tie_net [[$tie findITerm [expr {[string match TIELO* [[$tie getMaster] getName]] ? "L" : "H"}]] getNet]
+  foreach inst $members {
+    if {$inst eq $tie} continue
+    set sequential [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$sequential && $pin eq "CLK"} {
+        if {![reaches_port $net clk]} { lappend island_problems "[$inst getName]/CLK off the clk tree" }
+      } elseif {$sequential && $pin eq "SE"} {
+        if {![reaches_port $net scan_en]} { lappend island_problems "[$inst getName]/SE off the scan_en tree" }
+      } elseif {$sequential && $pin eq "SI"} {
+        continue
+      } elseif {$sequential && $pin eq "QN"} {
+        if {$net eq "NULL" || [llength [scan_loads $net 0]] != 1} { lappend island_problems "[$inst getName]/QN drives more than its scan successor" }
+        foreach load [$net getITerms] {
+          if {![$load isOutputSignal] && [[$load getMTerm] getName] ne "SI" && ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+            lappend island_problems "[$inst getName]/QN drives [[$load getInst] getName]"
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net ne $tie_net || $net eq "NULL"} { lappend island_problems "[$inst getName]/$pin not tied" }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend island_problems "[$inst getName]/$pin drives a load"
+      }
+    }
+  }
+}
+set extra [lsort -integer [lmap number [dict keys $islands] { expr {$number < [llength $anchors] ? [continue] : $number} }]]
+if {[llength $extra]} { lappend island_problems "islands off the plan: $extra" }
+verdict spare_islands [expr {$island_problems eq ""}] \
+  [expr {$island_problems eq "" ? [format "%d islands, %d of them with a flip-flop, %d spare cells, %.1f um2 (%.1f%% of the cell area)" \
+    [llength $anchors] $spare_flops $spare_total $spare_area [expr {100.0 * $spare_area / $cell_area}]] \
+    : [join [lrange $island_problems 0 5] ", "]}]
+
+# Check the reach from every logic cell to its nearest island
+set reach 0.0
+set farthest ""
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]] || [$master isFiller]} continue
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  set nearest 1e12
+  foreach center $island_centers {
+    lassign $center center_x center_y
+    set nearest [expr {min($nearest, abs($x - $center_x) + abs($y - $center_y))}]
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest [$inst getName]
+  }
+}
+# A grid of the pitch puts every point within one pitch of an anchor, and
+# an island may stand up to 6 um from its anchor
+set reach_limit [expr {$spare_pitch + 6.0}]
+verdict spare_reach [expr {[llength $island_centers] > 0 && $reach <= $reach_limit}] \
+  [format "every logic cell within %.1f um of an island (limit %.0f um), farthest %s" $reach $reach_limit $farthest]
 
 if {$failures} { error "$failures floorplan checks failed" }
 puts "All floorplan checks passed"

@@ -1,42 +1,46 @@
-# Detailed route of the ECO database, one session per route
+# Detailed route, one session per route
 #
-# flow/eco_apply.tcl writes the edited database (ECO_EDIT_ODB) with the wires
-# of the changed nets taken off and their guides from the incremental global
-# route. Each session of this script reads that database afresh, clears what
-# the earlier sessions asked for, and routes once:
+# The session that edits a routed database writes it (ROUTE_EDIT_ODB) with
+# the wires of the changed nets taken off and their guides from the
+# incremental global route. Each session of this script reads that database
+# afresh, clears what the earlier sessions asked for, and routes once:
 #
-# - no marker: the routed database is written to ECO_OUTPUT_ODB;
-# - a pin without access point (DRT-1231): the pin is added to
-#   eco_route_pins.txt, whose pins have the signal nets within 0.3 um of
-#   them cleared in the next session;
-# - markers: the signal nets named in them are added to eco_route_nets.txt
-#   and cleared in the next session, up to ECO_MARKER_RETRIES (3 unless set)
+# - no marker: the routed database is written to ROUTE_OUTPUT_ODB, after
+#   fill if ROUTE_FILL is 1;
+# - a pin without access point (DRT-1231): the pin is added to the pins file,
+#   whose pins have the signal nets within 0.3 um of them cleared in the
+#   next session;
+# - markers: the signal nets named in them are added to the nets file and
+#   cleared in the next session, up to ROUTE_MARKER_RETRIES (3 unless set)
 #   times; after that the next session routes every signal net again from
 #   the guides, once.
 #
-# A retry is asked for by writing eco_route_retry, which the make recipe reads
-# to start the next session. The route runs in a fresh session each time
-# because a detailed route that stops on DRT-1231 leaves the router's state
-# behind in its session: on run clock_radius every later route in the
-# session, even one of every signal net from scratch, came back to the same
-# markers (156, and 124 once the new flip-flop took its leaf's scan enable),
-# while a fresh session on the same database with the same nets cleared
-# routed to no marker.
+# The state files are ROUTE_STATE followed by _pins.txt, _nets.txt, _full,
+# _rounds.txt and _retry. A retry is asked for by writing the _retry file,
+# which the caller reads to start the next session. The edit session can ask
+# for a route of every net from the start by writing the _full file.
+#
+# The route runs in a fresh session each time because a detailed route that
+# stops on DRT-1231 leaves the router's state behind in its session: on run
+# clock_radius every later route in the session, even one of every signal
+# net from scratch, came back to the same markers (156, and 124 once the new
+# flip-flop took its leaf's scan enable), while a fresh session on the same
+# database with the same nets cleared routed to no marker.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-foreach variable {ECO_EDIT_ODB ECO_OUTPUT_ODB} {
+foreach variable {ROUTE_EDIT_ODB ROUTE_OUTPUT_ODB ROUTE_STATE ROUTE_LABEL} {
   if {![info exists ::env($variable)]} { error "set $variable" }
 }
-set state_dir [file dirname $::env(ECO_OUTPUT_ODB)]
-set pins_file $state_dir/eco_route_pins.txt
-set nets_file $state_dir/eco_route_nets.txt
-set full_file $state_dir/eco_route_full
-set rounds_file $state_dir/eco_route_rounds.txt
-set retry_file $state_dir/eco_route_retry
+set label $::env(ROUTE_LABEL)
+set pins_file $::env(ROUTE_STATE)_pins.txt
+set nets_file $::env(ROUTE_STATE)_nets.txt
+set full_file $::env(ROUTE_STATE)_full
+set rounds_file $::env(ROUTE_STATE)_rounds.txt
+set retry_file $::env(ROUTE_STATE)_retry
 file delete $retry_file
-set marker_retries [expr {[info exists ::env(ECO_MARKER_RETRIES)] ? $::env(ECO_MARKER_RETRIES) : 3}]
+set marker_retries [expr {[info exists ::env(ROUTE_MARKER_RETRIES)] ? $::env(ROUTE_MARKER_RETRIES) : 3}]
 
 proc read_lines {path} {
   if {![file exists $path]} { return {} }
@@ -53,18 +57,18 @@ proc append_lines {path lines} {
 }
 
 proc ask_retry {reason} {
-  global retry_file
+  global retry_file label
   set file [open $retry_file w]
   puts $file $reason
   close $file
-  puts "ECO route: $reason; the next session routes again"
+  puts "$label: $reason; the next session routes again"
   exit
 }
 
-read_db $::env(ECO_EDIT_ODB)
+read_db $::env(ROUTE_EDIT_ODB)
 set block [ord::get_db_block]
 set rounds [read_lines $rounds_file]
-puts "ECO route: session [expr {[llength $rounds] + 1}], after: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
+puts "$label: session [expr {[llength $rounds] + 1}], after: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
 
 # Signal nets with a wire within a halo of a box, clock and supply nets aside
 proc nets_near {box halo} {
@@ -110,7 +114,7 @@ foreach pin $pins {
     odb::dbWire_destroy [$net getWire]
     lappend cleared [$net getName]
   }
-  puts "ECO route: $pin had no access point, wires of [llength $cleared] signal nets beside it cleared: $cleared"
+  puts "$label: $pin had no access point, wires of [llength $cleared] signal nets beside it cleared: $cleared"
 }
 set full_route [file exists $full_file]
 if {$full_route} {
@@ -120,7 +124,7 @@ if {$full_route} {
     odb::dbWire_destroy [$net getWire]
     incr count
   }
-  puts "ECO route: wires of every signal net cleared ($count), route from the guides"
+  puts "$label: wires of every signal net cleared ($count), route from the guides"
 } else {
   set names [lsort -unique [read_lines $nets_file]]
   set count 0
@@ -132,7 +136,15 @@ if {$full_route} {
       incr count
     }
   }
-  if {[llength $names]} { puts "ECO route: wires of $count nets named in earlier markers cleared" }
+  if {[llength $names]} { puts "$label: wires of $count nets named in earlier markers cleared" }
+}
+
+# Note every routed net by the entries of its wire, to find the nets that
+# the router moves without being asked
+set routed_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set routed_before [$net getName] [[$net getWire] length]
 }
 
 # Route
@@ -140,8 +152,14 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+# A route of every net takes the base route's iteration bound, a route of
+# some nets ROUTE_END_ITERATION where set
+if {!$full_route && [info exists ::env(ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITERATION)
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+}
+set report $::env(ROUTE_STATE)_drc.rpt
 utl::teeStringBegin
 set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$route_args } message]
 set log [utl::teeStringEnd]
@@ -163,9 +181,9 @@ if {$failed} {
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   set session [expr {[llength $rounds] + 1}]
-  file copy -force $report $::env(REPORTS_DIR)/eco_route_drc_$session.rpt
+  file copy -force $report $::env(ROUTE_STATE)_drc_$session.rpt
   if {$full_route} {
-    error "the ECO route did not converge: $violations markers after a route of every signal net"
+    error "$label did not converge: $violations markers after a route of every signal net"
   }
   set marker_rounds [llength [lsearch -all $rounds markers*]]
   if {$marker_rounds >= $marker_retries} {
@@ -183,12 +201,30 @@ if {$violations > 0} {
     lappend names $name
   }
   set names [lsort -unique $names]
-  if {[llength $names] == 0} { error "the ECO route ended with $violations markers on supply nets alone" }
+  if {[llength $names] == 0} { error "$label ended with $violations markers on supply nets alone" }
   append_lines $nets_file $names
   append_lines $rounds_file [list "markers ($violations)"]
   ask_retry "$violations markers, [llength $names] nets at them: [join $names { }]"
 }
-if {![design_is_routed]} { error "the ECO left unrouted nets" }
+if {![design_is_routed]} { error "$label left unrouted nets" }
 
-write_db $::env(ECO_OUTPUT_ODB)
-puts "ECO route: no marker after session [expr {[llength $rounds] + 1}]; wrote $::env(ECO_OUTPUT_ODB)"
+# Fill and connect the supplies of the new cells
+if {[info exists ::env(ROUTE_FILL)] && $::env(ROUTE_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+# List the nets whose wire the router changed though they kept one
+set moved {}
+dict for {name entries} $routed_before {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [$wire length] != $entries} { lappend moved $name }
+}
+set stream [open $::env(ROUTE_STATE)_moved.txt w]
+puts $stream [join $moved "\n"]
+close $stream
+puts "$label: [llength $moved] of [dict size $routed_before] nets that kept their wires were routed again by the router"
+
+write_db $::env(ROUTE_OUTPUT_ODB)
+puts "$label: no marker after session [expr {[llength $rounds] + 1}]; wrote $::env(ROUTE_OUTPUT_ODB)"
