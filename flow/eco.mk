@@ -42,10 +42,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_FLOW) \
   NUM_CORES=$(ECO_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
-.PHONY: eco-route eco-finish eco-signoff eco-hold-loop eco-scan-shift
+.PHONY: eco-route eco-finish eco-signoff eco-hold-loop eco-scan-shift eco-nets
 
 # Apply the change to the routed base database, then route it in sessions of
-# its own (flow/eco_route.tcl) until a session writes the routed database or
+# its own (flow/route_session.tcl) until a session writes the routed database or
 # asks for no retry; the script bounds its own retries. The ORFS run target
 # pipes its log through tee, so the databases are checked afterwards instead
 # of the exit status.
@@ -53,17 +53,17 @@ ECO_ROUTE_SESSIONS = 8
 eco-route: FLOW_STAMPS = $(ECO_FLOW)/stamps
 eco-route:
 	@test -s $(ECO_BASE_ODB) || { echo "eco-route: no base database at $(ECO_BASE_ODB)"; exit 1; }
-	$(call flow_stage,eco-route,$(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_BASE_ODB),$(ROUTE_SETTINGS),$(ECO_RESULTS)/5_route.odb,\
-	  ( mkdir -p $(ECO_RESULTS) && cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_edit.odb eco_route_pins.txt eco_route_nets.txt \
-	      eco_route_full eco_route_rounds.txt eco_route_retry && cd - >/dev/null && \
+	$(call flow_stage,eco-route,$(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/route_session.tcl $(ECO_BASE_ODB),$(ROUTE_SETTINGS),$(ECO_RESULTS)/5_route.odb,\
+	  ( mkdir -p $(ECO_RESULTS) && cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_edit.odb eco_route_* && cd - >/dev/null && \
 	    cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc && \
 	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_EDIT_ODB=$(ECO_RESULTS)/5_eco_edit.odb \
 	      $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco run && \
 	    test -s $(ECO_RESULTS)/5_eco_edit.odb && \
 	    for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
 	      rm -f $(ECO_RESULTS)/eco_route_retry; \
-	      ECO_EDIT_ODB=$(ECO_RESULTS)/5_eco_edit.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/5_route.odb \
-	        $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$session run; \
+	      ROUTE_EDIT_ODB=$(ECO_RESULTS)/5_eco_edit.odb ROUTE_OUTPUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	        ROUTE_STATE=$(ECO_RESULTS)/eco_route ROUTE_LABEL="ECO route" ROUTE_FILL=0 \
+	        $(ECO_ORFS) RUN_SCRIPT=$(FLOW_DIR)/route_session.tcl RUN_LOG_NAME_STEM=5_eco_route_$$session run; \
 	      test -s $(ECO_RESULTS)/5_route.odb && break; \
 	      test -f $(ECO_RESULTS)/eco_route_retry || { echo "eco-route: session $$session failed"; break; }; \
 	    done && \
@@ -79,6 +79,13 @@ eco-finish: eco-route
 ECO_SIGNOFF_OUT ?= build/so_eco
 eco-signoff: eco-synth eco-finish
 	cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d_eco.toml -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)
+
+# Nets whose wires the ECO changed, with their layers and lengths
+eco-nets:
+	CHECK_ODB=$(ECO_BASE_ODB) NETS_REPORT=$(ECO_FLOW)/base_nets.txt $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/eco_nets.tcl
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb NETS_BASE=$(ECO_FLOW)/base_nets.txt NETS_REPORT=$(ECO_FLOW)/eco_nets.txt \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/eco_nets.tcl
+	@cat $(ECO_FLOW)/eco_nets.txt
 
 # Hold loop and scan shift on the finished ECO database
 eco-hold-loop:

@@ -8,13 +8,13 @@ odb = "build/eco/flow/results/asap7/panaro_l1d/base/6_final.odb"
 gds = "build/eco/flow/results/asap7/panaro_l1d/base/6_final.gds"
 
 # Frozen from the routed base database
-# The supply mesh above M7 carries no signal, so its layers and vias stay as built.
+# The change is made in metal on spare cells of the base, so every cell, fill
+# included, keeps its master and place. The supply mesh above M7 carries no
+# signal, so its layers and vias stay as built.
 [frozen]
 start = "build/flow/results/asap7/panaro_l1d/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_array_ctrl.p3_fill_active$_DFF_P_"]
-reason = "the fill-seen flip-flop of the ECO is a new sink on an existing leaf of the register tree"
 
 # ECO size
 [[goal]]
