@@ -157,9 +157,8 @@ SDC            ``panaro_l1d_func.sdc``,  the constraints of the ``func`` and ``s
                ``panaro_l1d_shift.sdc``
 =============  ========================  ==================================================
 
-The GDS, the SPEF and both SDC files are copies. The GDS and the SPEF are the
-flow's final results, and the SDC files are the ones that sign-off times
-the block with. The netlist is written from the final database without the
+The GDS and the SPEF are copies of the flow's final results. The netlist is
+written from the final database without the
 tap cells, which have no signal pin. The SRAM instances in it
 refer to the kit's macros, so read their LEF and Liberty views with it.
 
@@ -173,8 +172,8 @@ straps.
 Each Liberty view is written in an OpenROAD session that has only that
 corner's libraries loaded, because with both corners loaded the fast view
 gets the slow corner's clock-to-output delay and hides hold misses at your
-level. The session reads the routed parasitics and the ``func`` constraints
-with the built clock tree propagated. The driving cell of ``clk`` and
+level. The session reads the routed parasitics and the stand-alone ``func``
+constraints with the built clock tree propagated. The driving cell of ``clk`` and
 ``reg_clk`` is left out of those constraints, because the model would
 otherwise count its delay into every arc and your clock driver would be
 counted twice. The insertion delay of each clock appears as the clock pin's
@@ -190,13 +189,49 @@ delay to the pin is therefore counted twice, which makes setup pessimistic
 and hold optimistic by that delay. Leave that margin on hold at your level
 until the views are written without the data drivers.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, which places the port delays
-at the mean clock arrival of the block's registers, so they read only where
-that file is installed.
-
 Note that the macros have a typical timing view only, so the block's Liberty
 views rest partly on estimates. The constraints derate the SRAMs twice as
 much as the cells to cover that.
+
+Constraints
+-----------
+
+The two SDC files hold the constraints that sign-off times the block with,
+in a form that any SDC reader takes. Sign-off counts each port budget from
+the mean clock arrival at the block's registers, which its own procedures
+find on the layout in every session. In the hand-off files each budget
+counts instead from a reference pin (``-reference_pin``), the clock pin of
+one register of that clock, and the clocks are propagated. The files name
+no other file and call no procedure of the sign-off tool.
+
+Sign-off takes the register nearest the mean at each corner, so the register
+that it takes at SS is not in general the one that it takes at FF. A hand-off
+file names one register for each clock and mode: the one whose late arrival
+at SS and early arrival at FF are nearest those of sign-off's own registers,
+within 1 ps. Setup at SS and hold at FF therefore count from the arrival
+that sign-off uses. Hold at SS and setup at FF, which have more slack at
+the ports, can count from an arrival a few picoseconds away. The register
+is found again for every layout, so it can differ between the two
+revisions.
+
+Read the SPEF after the SDC. OpenSTA times a load that is set after the
+parasitics wrongly until they are read again.
+
+The kit's Liberty view of the clock gates (``ICGx2``) puts a condition on the
+falling arc from ``CLK`` to ``GCLK`` that is true only while ``ENA`` or
+``SE`` is 1. With ``scan_en`` held at 1 in ``shift``, OpenSTA then disables
+the rising arc as well, and no clock reaches a register behind a gate.
+Sign-off, and every hand-off session, reads the sequential views with that
+condition removed. Do the same to time ``shift``.
+
+``make check-handoff`` also checks the constraints. Each file is read in an
+OpenROAD session in which the sign-off procedures are not defined, with the
+routed database and SPEF, at SS for setup and at FF for hold, each corner
+in a session of its own. The worst slack of each mode must agree with the
+sign-off report of the same layout within 1 ps, and the worst slack of each
+clock, of its input paths and of its output paths must agree within 1 ps
+with the sign-off constraints read in the same way. The check fails if the
+sign-off report is missing, so run ``make signoff`` first.
 
 ECO revision
 ------------

@@ -19,6 +19,11 @@ HANDOFF_NAMES = panaro_l1d.gds panaro_l1d.lef panaro_l1d_ss.lib panaro_l1d_ff.li
 HANDOFF_FILES = $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_NAMES))
 HANDOFF_CORNER_ss = slow
 HANDOFF_CORNER_ff = fast
+HANDOFF_MODES = func shift
+HANDOFF_SIGNOFF_OUT = $(if $(filter /%,$(SIGNOFF_OUT)),,$(FLOW_PROJECT)/)$(SIGNOFF_OUT)
+SIGNOFF_REPORT_base = $(HANDOFF_SIGNOFF_OUT)/report.json
+SIGNOFF_REPORT_eco = $(HANDOFF_SIGNOFF_OUT)_eco/report.json
+SIGNOFF_REPORT = $(SIGNOFF_REPORT_$(HANDOFF_REVISION))
 
 # Run an OpenROAD session into a log, and show the log's end if it fails
 # $(1) label, $(2) log, $(3) environment and script
@@ -30,7 +35,7 @@ define handoff_session
 	echo "handoff: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: handoff handoff-views check-handoff check-handoff-bad
+.PHONY: handoff handoff-views check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad
 
 # Views of both revisions from their routed databases, then the check of each
 handoff: finish
@@ -51,9 +56,27 @@ $(HANDOFF_VIEWS)/panaro_l1d.spef: $(HANDOFF_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEWS)/panaro_l1d_%.sdc: $(FLOW_PROJECT)/constraints/panaro_l1d_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Answers of the mean arrival procedures in the sign-off constraints, each
+# mode and corner in a session of its own, as sign-off reads them
+$(HANDOFF_WORK)/arrivals_%.txt: $(HANDOFF_ODB) $(HANDOFF_VIEWS)/panaro_l1d.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(FLOW_PROJECT)/constraints/panaro_l1d_$(mode).sdc) \
+  $(HANDOFF_SCRIPTS)/mean_arrival.tcl $(HANDOFF_SCRIPTS)/corner_views.tcl
+	$(call handoff_session,$* mean clock arrival,$(HANDOFF_WORK)/arrivals_$*.log,\
+	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_VIEWS)/panaro_l1d.spef \
+	  HANDOFF_SDC=$(FLOW_PROJECT)/constraints/panaro_l1d_$(firstword $(subst _, ,$*)).sdc \
+	  HANDOFF_CORNER=$(HANDOFF_CORNER_$(lastword $(subst _, ,$*))) HANDOFF_ARRIVALS=$@ \
+	  $(OPENROAD_BATCH) $(HANDOFF_SCRIPTS)/mean_arrival.tcl)
+	@grep -E "^(Answer|Clock)" $(HANDOFF_WORK)/arrivals_$*.log
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/arrivals_$(mode)_ss.txt $(HANDOFF_WORK)/arrivals_$(mode)_ff.txt)
+
+# Stand-alone constraints of each mode, with one register clock pin for each
+# clock that serves as the reference at SS and FF
+$(HANDOFF_VIEWS)/panaro_l1d_%.sdc: $(FLOW_PROJECT)/constraints/panaro_l1d_%.sdc $(HANDOFF_WORK)/arrivals_%_ss.txt \
+  $(HANDOFF_WORK)/arrivals_%_ff.txt $(HANDOFF_SCRIPTS)/standalone_sdc.py
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py $< $(HANDOFF_WORK)/arrivals_$*_ss.txt \
+	  $(HANDOFF_WORK)/arrivals_$*_ff.txt $(HANDOFF_WORK)/panaro_l1d_$*.sdc
+	mv $(HANDOFF_WORK)/panaro_l1d_$*.sdc $@
 
 # Abstract and netlist, both from one session
 $(HANDOFF_VIEWS)/panaro_l1d.lef $(HANDOFF_VIEWS)/panaro_l1d.v &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/write_abstract.tcl
@@ -63,14 +86,15 @@ $(HANDOFF_VIEWS)/panaro_l1d.lef $(HANDOFF_VIEWS)/panaro_l1d.v &: $(HANDOFF_ODB) 
 	mv $(HANDOFF_WORK)/panaro_l1d.v $(HANDOFF_VIEWS)/panaro_l1d.v
 	mv $(HANDOFF_WORK)/panaro_l1d.lef $(HANDOFF_VIEWS)/panaro_l1d.lef
 
-# Timing model constraints: the functional SDC without the clock port driver
-$(HANDOFF_WORK)/panaro_l1d_func_model.sdc: $(FLOW_PROJECT)/constraints/panaro_l1d_func.sdc $(HANDOFF_SCRIPTS)/model_sdc.py
+# Timing model constraints: the stand-alone functional SDC without the clock
+# port driver
+$(HANDOFF_WORK)/panaro_l1d_func_model.sdc: $(HANDOFF_VIEWS)/panaro_l1d_func.sdc $(HANDOFF_SCRIPTS)/model_sdc.py
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/model_sdc.py $< $@
 
 # One timing model per corner, each in a session of its own
 $(HANDOFF_VIEWS)/panaro_l1d_%.lib: $(HANDOFF_ODB) $(HANDOFF_VIEWS)/panaro_l1d.spef $(HANDOFF_WORK)/panaro_l1d_func_model.sdc \
-  $(HANDOFF_SCRIPTS)/write_liberty.tcl
+  $(HANDOFF_SCRIPTS)/write_liberty.tcl $(HANDOFF_SCRIPTS)/corner_views.tcl
 	$(call handoff_session,$* timing model,$(HANDOFF_WORK)/write_liberty_$*.log,\
 	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_VIEWS)/panaro_l1d.spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/panaro_l1d_func_model.sdc HANDOFF_CORNER=$(HANDOFF_CORNER_$*) \
@@ -79,10 +103,67 @@ $(HANDOFF_VIEWS)/panaro_l1d_%.lib: $(HANDOFF_ODB) $(HANDOFF_VIEWS)/panaro_l1d.sp
 	mv $(HANDOFF_WORK)/panaro_l1d_$*.lib $@
 
 # Every view present, not empty, and the Liberty and LEF pins equal to the
-# netlist's ports
+# netlist's ports, then the constraints
 check-handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_views.py $(HANDOFF_VIEWS)
 	HANDOFF_VIEWS=$(HANDOFF_VIEWS) $(OPENROAD_BATCH) $(HANDOFF_SCRIPTS)/read_views.tcl
+	$(HANDOFF_MAKE) check-handoff-sdc
+
+# Worst slack of each mode, setup at SS and hold at FF, in a session of its
+# own for each mode, corner and set of constraints
+HANDOFF_SDC_UNDER_TEST = $(HANDOFF_VIEWS)
+HANDOFF_SDC_CHECK = $(HANDOFF_WORK)/sdc_check
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_UNDER_TEST)/panaro_l1d_$(mode).sdc)
+HANDOFF_SLACK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(mode)_ss $(mode)_ff)
+HANDOFF_SLACK_FILES = $(foreach run,$(HANDOFF_SLACK_RUNS),$(HANDOFF_SDC_CHECK)/standalone_$(run).slack \
+  $(HANDOFF_WORK)/sdc_check/signoff_$(run).slack)
+HANDOFF_SLACK_INPUTS = $(HANDOFF_ODB) $(HANDOFF_VIEWS)/panaro_l1d.spef $(HANDOFF_SCRIPTS)/sdc_slack.tcl \
+  $(HANDOFF_SCRIPTS)/corner_views.tcl
+
+# $(1) mode_corner, $(2) standalone or signoff, $(3) constraints, $(4) slack file
+define handoff_slack
+	@mkdir -p $(dir $(4))
+	$(call handoff_session,$(1) slack with the $(2) constraints,$(4:.slack=.log),\
+	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_VIEWS)/panaro_l1d.spef HANDOFF_SDC=$(3) \
+	  HANDOFF_CORNER=$(HANDOFF_CORNER_$(lastword $(subst _, ,$(1)))) HANDOFF_READ=$(2) HANDOFF_SLACK=$(4) \
+	  $(OPENROAD_BATCH) $(HANDOFF_SCRIPTS)/sdc_slack.tcl)
+endef
+
+$(HANDOFF_SDC_CHECK)/standalone_%.slack: $(HANDOFF_SDC_FILES) $(HANDOFF_SLACK_INPUTS)
+	$(call handoff_slack,$*,standalone,$(HANDOFF_SDC_UNDER_TEST)/panaro_l1d_$(firstword $(subst _, ,$*)).sdc,$@)
+
+$(HANDOFF_WORK)/sdc_check/signoff_%.slack: $(foreach mode,$(HANDOFF_MODES),$(FLOW_PROJECT)/constraints/panaro_l1d_$(mode).sdc) \
+  $(HANDOFF_SLACK_INPUTS)
+	$(call handoff_slack,$*,signoff,$(FLOW_PROJECT)/constraints/panaro_l1d_$(firstword $(subst _, ,$*)).sdc,$@)
+
+# Stand-alone constraints read in plain sessions, each mode's worst slack
+# within 1 ps of sign-off, and each clock's and port's within 1 ps of the
+# sign-off constraints
+check-handoff-sdc:
+	$(HANDOFF_MAKE) -j 2 $(HANDOFF_SLACK_FILES) $(HANDOFF_WORK)/panaro_l1d_func_model.sdc
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --report $(SIGNOFF_REPORT) --odb $(HANDOFF_ODB) \
+	  --standalone $(HANDOFF_SDC_CHECK) --signoff $(HANDOFF_WORK)/sdc_check \
+	  $(HANDOFF_SDC_FILES) $(HANDOFF_WORK)/panaro_l1d_func_model.sdc
+
+# Show the constraints check failing on func constraints whose late output
+# delays are 5 ps longer
+check-handoff-sdc-bad:
+	@echo "check_sdc on func constraints with every late output delay 5 ps longer, which must fail"
+	@rm -rf $(HANDOFF_WORK)/bad_sdc && mkdir -p $(HANDOFF_WORK)/bad_sdc
+	$(HANDOFF_PYTHON) $(FLOW_PROJECT)/tests/cases/sdc_late_outputs.py 5 \
+	  $(HANDOFF_VIEWS)/panaro_l1d_func.sdc $(HANDOFF_WORK)/bad_sdc/panaro_l1d_func.sdc
+	@ln -s $(HANDOFF_VIEWS)/panaro_l1d_shift.sdc $(HANDOFF_WORK)/bad_sdc/panaro_l1d_shift.sdc
+	@if $(HANDOFF_MAKE) check-handoff-sdc HANDOFF_SDC_UNDER_TEST=$(HANDOFF_WORK)/bad_sdc HANDOFF_SDC_CHECK=$(HANDOFF_WORK)/bad_sdc \
+	  > $(HANDOFF_WORK)/check_sdc_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/check_sdc_bad.log; echo "check_sdc passed a bad input"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(HANDOFF_WORK)/check_sdc_bad.log
+	@grep -Eq "^FAIL  setup_output_func_SS_clk .* [45]\.[0-9]{2} ps apart$$" $(HANDOFF_WORK)/check_sdc_bad.log || \
+	  { echo "check_sdc failed for another reason"; exit 1; }
+	@if grep -E "^FAIL  " $(HANDOFF_WORK)/check_sdc_bad.log | grep -v "^FAIL  setup_output_func_SS_"; then \
+	  echo "check_sdc failed for another reason as well"; exit 1; \
+	fi
+	@echo "check_sdc found the func output delays 5 ps off, as it must"
 
 # Show the check failing on an SS view that has lost core_req_valid
 check-handoff-bad:

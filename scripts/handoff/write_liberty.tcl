@@ -3,26 +3,16 @@
 foreach name {HANDOFF_ODB HANDOFF_SDC HANDOFF_CORNER HANDOFF_LIBERTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "set $name" }
 }
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform_dir $flow_home/platforms/asap7
 set corner $::env(HANDOFF_CORNER)
 if {![dict exists {slow SS fast FF} $corner]} { error "HANDOFF_CORNER must be slow or fast, not '$corner'" }
 set process [dict get {slow SS fast FF} $corner]
+source [file join [file dirname [file normalize [info script]]] corner_views.tcl]
 
 # Read this corner's views only
 # With both corners loaded, write_timing_model gives the fast view the slow
 # clock-to-output, which hides hold misses at the top.
 puts "Reading the $process libraries"
-source $platform_dir/liberty_suppressions.tcl
-foreach flavor {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
-}
-foreach sram {fakeram_256x128 fakeram7_64x28 fakeram7_64x256} {
-  read_liberty $platform_dir/lib/NLDM/$sram.lib
-}
+read_corner_views $process
 
 puts "Reading $::env(HANDOFF_ODB)"
 read_db $::env(HANDOFF_ODB)
@@ -34,10 +24,10 @@ if {![info exists ::env(HANDOFF_SPEF)] || ![file exists $::env(HANDOFF_SPEF)]} {
 puts "Reading $::env(HANDOFF_SPEF)"
 read_spef $::env(HANDOFF_SPEF)
 
-# Time the ports against the built tree
-set ::clock_tree_built 1
+# Read the stand-alone constraints
 puts "Reading $::env(HANDOFF_SDC)"
 read_sdc $::env(HANDOFF_SDC)
+if {[info commands at_mean_arrival] ne ""} { error "$::env(HANDOFF_SDC) defines at_mean_arrival" }
 set_propagated_clock [all_clocks]
 report_clock_latency -include_internal_latency
 
