@@ -1,7 +1,7 @@
 Panaro-L1D release 1.0
 ======================
 
-Release 1.0 of ``panaro_l1d`` is tag ``v1.0`` of the repository. It
+Release 1.0 of ``panaro_l1d`` is commit 5ba0b8f of the repository. It
 delivers two revisions of the block, the base revision and the ECO
 revision, with the same outline, pins, power grid and clock tree. Choose
 between them as the integration notes say (section ECO revision): the ECO
@@ -21,7 +21,7 @@ the base, applied the ECO script to its routed database, ran the sign-off
 command on the ECO revision, and ran the project's own checks on both. ``make handoff`` then
 wrote and checked the views of both revisions from the same databases. The
 RTL, the constraints, the flow, the ECO patches and scripts and both
-sign-off configurations of the tag are those of commit 0853fd6; the commits
+sign-off configurations of the release are those of commit 0853fd6; the commits
 after it change only documents, run records, report excerpts and pictures.
 The base revision's database is byte for byte that of the earlier run
 ``clock_radius`` (commit bc48ec6), whose records give its flow figures.

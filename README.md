@@ -32,7 +32,7 @@ every step passed
 ([runs/eco_session.rst](runs/eco_session.rst)). The base database is byte
 for byte that of the earlier run `clock_radius` (commit bc48ec6), whose
 record gives the flow's figures ([runs/clock_radius.rst](runs/clock_radius.rst)).
-Release 1.0 is tag `v1.0` ([doc/release_1.0.rst](doc/release_1.0.rst)).
+Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 - `signoff/panaro_l1d.toml` (base): SIGNOFF PASS, 28 groups passing.
 - `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing,
