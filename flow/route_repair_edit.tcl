@@ -41,7 +41,9 @@ proc read_parasitics {spef_file} {
 # Run a repair command, holding back each net that it cannot rebuild
 # On some nets the global routes that the router rebuilds from the detailed
 # wires reach only part of the pins, and buffering there stops the repair
-# with RSZ-0074. Such a net is set dont_touch and the repair run again.
+# with RSZ-0074. A net with a load on a held clock gate (the scan enable of
+# a clock gate) stops it with RSZ-3006. Such a net is set dont_touch and the
+# repair run again.
 proc repair_held {command args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -49,8 +51,9 @@ proc repair_held {command args} {
     set failed [catch {$command {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
-    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name]} { error $message }
-    if {$attempt > $::env(POST_ROUTE_REPAIR_RETRIES)} { error "repair stopped $attempt times on RSZ-0074" }
+    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name] &&
+        ![regexp {RSZ-3006[^\n]*for net (\S+)} $log -> name]} { error $message }
+    if {$attempt > $::env(POST_ROUTE_REPAIR_RETRIES)} { error "repair stopped $attempt times on RSZ-0074 or RSZ-3006" }
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "net $name of RSZ-0074 not found" }
     $net setDoNotTouch 1

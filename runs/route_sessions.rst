@@ -1,0 +1,79 @@
+Run route_sessions
+==================
+
+Probes of the detailed route's access error (DRT-1231) and of the post-route
+stage's estimate, on the base of release 1.0 rebuilt from a clean checkout
+of commit 5ba0b8f, before the base with spare cells was routed. The
+post-route stage of that checkout ran to its third round and was then
+stopped by the kernel's out-of-memory killer, so the probes start from its
+first round's routed database (``5_4_route_repair.odb`` after round 1),
+copied aside, and run the new scripts (``flow/route_repair_edit.tcl`` and
+``flow/route_session.tcl``) on it.
+
+The access error
+----------------
+
+The round 2 edit of the new scripts, in a session of its own, repeated the
+old same-session round 2 closely (+12.1 ps of setup on its estimate in both,
+7 cells added against 8, 22 cells swapped in place, 14 nets cleared against
+16). Its first route session stopped in the first iteration::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 50% with 351 violations.
+    [ERROR DRT-1231] Pin u_l2_port.fill_data\[97\]$_DFF_P_/SE does not have access point
+
+This is the pin on which the ECO route of release 1.0 stopped, in a region
+that neither change touches. The second session cleared the 76 signal nets
+within 0.3 um of the pin and routed to no marker; 193 of the 45,910 nets
+that kept their wires were routed again by the router.
+
+The round 1 database itself, with nothing edited, was then routed in a new
+session (``detailed_route`` with one iteration):
+
+===========================================  ==================================
+Probe                                        Result
+===========================================  ==================================
+fill in place                                DRT-1231 on the same pin between 50
+                                             and 60% of the first iteration, with
+                                             0 violations
+fill taken out, as every round's route has   the same
+fill taken out, ``-no_pin_access``, so that  the same
+the access points stored in the database
+are used
+===========================================  ==================================
+
+So the error comes from routing this routed layout again in a new session,
+not from the edits, the fill or the pin access step. Once the second session
+of round 2 had routed the 76 nets around the pin again, the route of
+round 3, also in a new session, met no access error (5 nets cleared, 17
+others routed again by the router). The flip-flop's SE pin is an M2 bar across the cell
+(103.73 to 104.75 um at y = 123.62 um) with M1 stubs at its ends. Thirteen
+M3 wires of other nets cross the bar, and the pin's own net (``net17614``, a
+leaf of the scan-enable tree) reaches it on M2 from the west and on M3 at
+x = 104.45 um. The access point stored by the routing session is on the
+east M1 stub. When the new session's router reaches the region it finds no
+way onto the pin among the wires already there, although the pin is
+connected; the session that routed the block chose the access before those
+wires existed. Why the router, which has nothing to route on that net, asks
+for the access point at all was not found.
+
+The error is thus a property of the wiring around one pin of one routed
+layout, which any later route in a new session meets when it reaches that
+region, and which a route of the pin's neighbourhood removes. The
+session-per-route structure keeps the recovery that the ECO route of
+release 1.0 used, in which the next session clears the signal nets within
+0.3 um of the pin and routes again. The base with spare cells has another
+layout, whose own routes in new sessions show whether it has such a pin.
+
+The estimate of a round
+-----------------------
+
+On the same database the round 2 edit read the worst setup path at +12.1 ps
+on its estimate, and the extraction after its route read -49.5 ps, the
+worst ten paths all into ``core_rsp_data`` registers of the way select
+(20.5 ps estimated against -49.5 ps extracted for ``core_rsp_data[46]``).
+The round had given a slow-load buffer to 23 loads of one select net whose
+extracted slew was up to 337 ps, and its estimate gained 49 ps on the worst
+path at that step alone (-53.8 ps before, -4.6 ps after the buffer and the
+slew repair). The route of the round then brought the extraction back to
+-49.5 ps.
