@@ -77,3 +77,21 @@ extracted slew was up to 337 ps, and its estimate gained 49 ps on the worst
 path at that step alone (-53.8 ps before, -4.6 ps after the buffer and the
 slew repair). The route of the round then brought the extraction back to
 -49.5 ps.
+
+Round 3 of the same probe swapped 3 cells in place and resized 2, and
+cleared 5 nets. The stage's comparison (``compare_estimate`` in
+``flow/route_repair_edit.tcl``) then read, on the 200 worst paths of the
+round's estimate::
+
+    Estimate against extraction: 200 paths, worst slack 10.3 ps estimated, 10.0 ps extracted
+      slack lost over the paths: 0.2 ps in launch clocks, -33.8 ps in data paths, 0.1 ps in capture clocks and setup
+
+so a round that changes no long wire is estimated within 1 ps, and the
+round that buffered the select net was estimated 61.6 ps too well. The
+estimate of the rebuilt select net, whose new wires the repair times from
+their global routes, is what the estimate leaves out; the router's moves of
+other nets (193 nets in round 2, 17 in round 3) and coupling were not
+separated from it in round 2, because its comparison was taken before the
+comparison split the loss by stage. No change to the estimate was made
+before the base with spare cells was routed, so its rounds rely, as those of
+release 1.0 did, on a last round that changes no long wire.
