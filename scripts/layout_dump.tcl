@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $name]} {
     set kind register
   } elseif {[regexp {^ICG} $name] || ([regexp {^(BUF|INV|CKINV)} $name] && [clock_driver $inst])} {

@@ -14,6 +14,7 @@ COLORS = {
     "logic": (185, 185, 185),
     "register": (90, 170, 90),
     "clock": (210, 40, 40),
+    "spare": (170, 40, 190),
     "trunk": (230, 90, 30),
     "border": (30, 50, 110),
 }
@@ -47,14 +48,14 @@ def main():
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
     image[:, :] = COLORS["core"]
 
-    # Draw the cells, macros first and the clock cells last
+    # Draw the cells, macros first, then the clock cells and the spare islands
     counts = {}
-    for kind in ("macro", "logic", "register", "clock"):
+    for kind in ("macro", "logic", "register", "clock", "spare"):
         for record in records:
             if record[0] != kind:
                 continue
             x0, y0, x1, y1 = (float(value) * SCALE for value in record[1:5])
-            if kind == "clock":
+            if kind in ("clock", "spare"):
                 x0, y0, x1, y1 = x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5
             image[max(int(y0), 0):int(y1) + 1, max(int(x0), 0):int(x1) + 1] = COLORS[kind]
             if kind == "macro":
