@@ -246,11 +246,15 @@ set of a fill in progress until the last beat. It therefore also works with
 an L2 that sends chunks in order, at the cost of hits under a fill to that
 set. Use the base revision only with an L2 that keeps chunk order.
 
-The two revisions have the same outline, pins, LEF, power grid and clock
-tree, and the same latency at every port. They differ in at most 200 added
-cells and 400 moved (12 cells added and none moved in ``eco_session``), so
-the GDS, netlist, SPEF and Liberty views differ and must be taken as a set
-from one revision.
+The two revisions have the same outline, pins, LEF, power grid, clock tree
+and cells in the same places. The ECO revision is made in metal on spare
+cells of the base, so they differ only in their wiring above the cells, and
+the GDS, netlist, SPEF and Liberty views must be taken as a set from one
+revision. Their latencies are the same at every port except where an access
+meets a fill in progress (interface specification, section Latencies). In
+the ECO revision as built, such an access completes 3 to 5 cycles after the
+fill's last beat allows and the last beat itself comes 2 to 3 cycles later,
+which the ECO does not specify.
 
 Choose the revision when the L2 change is decided:
 

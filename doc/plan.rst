@@ -423,15 +423,30 @@ leaf                        BUFx12f  19 to 53 ps      279 to 340 ps
 
 Each delay counts the wire into the cell. The figures are estimates at the
 clock tree stage of run ``cts_leaves``, on placement parasitics with clock
-wires as M5. The register trees run from the tap through the register root,
-the tree builder's root buffer and one leaf. The small gates take a driver
-between the tap and the gate, and two levels of the tree builder behind it.
+wires as M5. The small gates take a driver between the tap and the gate, and
+two levels of the tree builder behind it.
 
-``flow/cts_finish.tcl`` gives each SRAM clock pin a buffer of its own on the
-net of the nearest register leaf, because a pin hung straight on a leaf
-arrived up to 70 ps late, and it puts a delay buffer on every leaf that
-arrives more than 60 ps ahead of the latest sink. The far leaves of the way
-capture trees are the latest sinks.
+The register trees run from the tap through the tree builder's root buffer
+and one or two levels to the leaf. The tree builder needs a net of its own
+for each quadrant, so ``flow/cts_prepare.tcl`` puts a buffer after the tap;
+the tree builder moves that buffer to the root of the tree that it builds,
+beside its own root buffer, where it drives a single pin. ``flow/cts_finish.tcl``
+therefore takes it out once the tree is built and hangs the tree's root on
+the tap. This saves 25 to 29 ps at SS on every register of the quadrant,
+which were the latest sinks of the routed tree in run ``spare_islands``
+(insertion 360.4 ps against the limit of 350 ps).
+
+Each SRAM clock pin takes 25 fF and gets a buffer of its own beside the
+macro edge that holds the pin, because a pin hung straight on a leaf arrived
+up to 70 ps late. The buffers of the pins whose nearest register leaves share
+an input net hang on a branch buffer that stands beside that net's driver and
+is fed from the driver's input, so that the SRAM pins sit at the leaves' depth
+without loading the branch. Hung on the branch net itself, the three tag
+banks of the north-west quadrant sat 45 to 60 um off a net of 15 loads and
+130 um; at global route its far end slewed at 153 ps and the pin of
+``u_tag_bank[3]`` was the latest sink of the tree. Last, the script puts a
+delay buffer ahead of the sinks of every leaf that arrives more than 60 ps
+ahead of the latest sink, for up to three rounds.
 
 Power grid
 ----------

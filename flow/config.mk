@@ -128,6 +128,7 @@ export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_LEAF_SINKS = 16
 export CLOCK_LEAF_RADIUS = 20
 export CLOCK_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_SRAM_BRANCH_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_SKEW_GOAL = 60
 # Leaves of the way_hit registers get a delay only when more than 70 ps early
 export CLOCK_EARLY_SINKS = u_tag_check.way_hit*

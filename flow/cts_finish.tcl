@@ -23,6 +23,30 @@ proc on_free_clock {net} {
   return 0
 }
 
+# Take out the buffer between each tap and its quadrant's register tree
+# The buffer gives the tree builder a net of its own to build on, but the
+# tree builder moves it to the root of the tree that it builds, beside that
+# tree's own root buffer (41 um from the tap in the north-west quadrant). It
+# then drives 3 fF of pin and adds a stage of 25 to 29 ps at SS to every
+# register of the quadrant, which were the latest sinks of the routed tree
+# (356 ps in run spare_islands). Its loads move onto the tap's net, whose wire
+# already ran to the buffer.
+foreach quadrant {south_west north_west south_east north_east} {
+  set buffer [$block findInst clk_registers_buf_$quadrant]
+  if {$buffer eq "NULL"} { error "clk_registers_buf_$quadrant not found" }
+  set tap_net [[$buffer findITerm A] getNet]
+  set register_net [[$buffer findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$register_net getITerms] [$buffer findITerm Y]]
+  if {[llength $loads] == 0} { error "clk_registers_$quadrant has no load" }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $register_net
+  puts "Clock tree: clk_registers_buf_$quadrant taken out, [llength $loads] loads moved onto [$tap_net getName]"
+}
+
 # Find the leaf buffers of the ungated register tree
 set leaves {}
 foreach net [$block getNets] {
@@ -65,12 +89,21 @@ puts "Clock tree: [llength $::spare_clock_pins] spare flip-flops hung on their n
 
 # Give each SRAM clock pin a buffer beside the nearest leaf
 # The pin takes 25 fF, as much as a whole leaf of registers, so it gets its
-# own buffer, fed from the net that feeds the leaf and placed just outside
-# the macro edge that holds the pin.
+# own buffer, placed just outside the macro edge that holds the pin. The
+# buffers of the pins whose nearest leaves share an input net hang on a
+# branch buffer of their own, which stands beside that net's driver and is
+# fed from the driver's input, so that it is a sibling of the driver. Fed
+# from the leaf input itself, the three tag banks of the north-west quadrant
+# hung 45 to 60 um off a branch of 15 loads and 130 um of wire; at global
+# route its far end slewed at 153 ps, the stage to the SRAM pin took 85 ps,
+# and the pin of u_tag_bank[3] became the latest sink of the tree (355.5 ps
+# at global route, 360.4 ps routed, against 334 ps on placement parasitics).
 set dbu [$block getDbUnitsPerMicron]
 set sram_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
 if {$sram_master eq "NULL"} { error "$::env(CLOCK_SRAM_BUFFER) not found" }
-set index 0
+set branch_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BRANCH_CELL)]
+if {$branch_master eq "NULL"} { error "$::env(CLOCK_SRAM_BRANCH_CELL) not found" }
+set sram_feeds [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name
   set macro [$block findInst $inst_name]
@@ -95,16 +128,38 @@ foreach pin $::sram_clock_pins {
   } else {
     set x [expr {[$box xMax] + $outside}]
   }
-  set buffer [odb::dbInst_create $block $sram_master clk_sram_buf_$index]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block clk_sram_$index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf_input
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  incr index
+  dict lappend sram_feeds [$leaf_input getName] [list $iterm $x $pin_y]
   puts [format "  %-36s beside %-28s %6.1f um away" $inst_name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set index 0
+set branch_index 0
+dict for {feed_name members} $sram_feeds {
+  set feed [$block findNet $feed_name]
+  set feed_driver [[driver_of $feed] getInst]
+  set feed_input [$feed_driver findITerm A]
+  if {$feed_input eq "NULL" || [$feed_input getNet] eq "NULL"} { error "[$feed_driver getName] has no input net" }
+  set branch [odb::dbInst_create $block $branch_master clk_sram_branch_buf_$branch_index]
+  lassign [$feed_driver getLocation] driver_x driver_y
+  $branch setLocation $driver_x $driver_y
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block clk_sram_branch_$branch_index]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [$feed_input getNet]
+  [$branch findITerm Y] connect $branch_net
+  puts [format "  clk_sram_branch_buf_%d beside %s feeds %d SRAM buffers" $branch_index [$feed_driver getName] [llength $members]]
+  foreach member $members {
+    lassign $member iterm x y
+    set buffer [odb::dbInst_create $block $sram_master clk_sram_buf_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clk_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    incr index
+  }
+  incr branch_index
 }
 
 # Time the port budgets against the built tree

@@ -175,12 +175,21 @@ foreach {register label} [list $hold_pre hold_pre $collision collision] {
 # Register the fill-active flag once more at P3, on a spare flip-flop
 # The flip-flop has only QN, so its D takes p2_fill_active through an
 # inverter and its output is the inverted flag. It keeps the clock leaf and
-# the scan chain that the base gave it.
+# the scan chain that the base gave it. Two spare buffers follow the
+# inverter for hold: with the inverter alone the path missed hold at FF by
+# 17.6 ps, since the spare flip-flop's leaf arrives later than that of
+# p2_fill_active.
 set flop_point [center_of [list [location_of $p2_fill_active] [location_of $hold_pre]]]
 set p3_fill_active [take_spare sdfh $flop_point p3_fill_active]
 set fill_active_inverter [take_spare inv [location_of $p2_fill_active] fill_active_n]
 connect $fill_active_inverter A [output_of $p2_fill_active]
-connect $p3_fill_active D [output_net $fill_active_inverter]
+set previous $fill_active_inverter
+foreach index {0 1} {
+  set delay [take_spare buf [location_of $previous] fill_active_delay_$index]
+  connect $delay A [output_net $previous]
+  set previous $delay
+}
+connect $p3_fill_active D [output_net $previous]
 set fill_seen_n [output_net $p3_fill_active]
 
 # Compare the set at P3 with the fill's set
@@ -215,13 +224,26 @@ connect $high B [output_net $fill_seen]
 
 # Join the fill hold to hold_pre and to collision
 # Each net carries the inverted register, so the new term is ANDed with its
-# inverse by an OA21 beside the loads.
+# inverse by an OA21 beside the loads. The two OA21 stand about 40 um apart,
+# so a spare buffer beside each NAND2 takes its term to the OA21 of
+# collision, which has slack to spare, and the NAND2 drives only the hold_pre
+# side on the loop. Driving both, the NAND2 of the high term took 97 ps at SS
+# and the loop missed setup by 8.1 ps.
+set terms [dict create hold_pre [list $low $high]]
+set branch {}
+foreach {term label} [list $low low $high high] {
+  set buffer [take_spare buf [location_of $term] fill_hold_${label}_branch]
+  connect $buffer A [output_net $term]
+  lappend branch $buffer
+}
+dict set terms collision $branch
 foreach {register label} [list $hold_pre hold_pre $collision collision] {
   set loads [dict get $moved_loads $label]
   set points [lmap iterm $loads { location_of [$iterm getInst] }]
   set gate [take_spare oa21 [center_of [concat $points [list [location_of $register]]]] ${label}_fill_n]
-  connect $gate A1 [output_net $low]
-  connect $gate A2 [output_net $high]
+  lassign [dict get $terms $label] term_low term_high
+  connect $gate A1 [output_net $term_low]
+  connect $gate A2 [output_net $term_high]
   connect $gate B [output_of $register]
   set net [output_net $gate]
   lappend dirty_nets $net
