@@ -404,7 +404,11 @@ The registers behind a large gate spread over up to 110 by 130 um, across
 pin channels and the center band, so the script builds these trees itself.
 The gate drives one buffer beside it, which feeds branch buffers, each placed
 halfway between the gate and the middle of up to six leaves. A leaf buffer
-stands at the middle of at most 16 registers within 20 um. The tree builder
+stands at the middle of at most 16 registers within 20 um. A leaf more than
+100 um from the place of its branch gets a branch of its own, halfway between
+the gate and the leaf: the six ``held_id`` registers stand 128 um west of the
+other leaves of their gate, and on a shared branch they were the latest sinks
+of the tree at global route (346.2 ps at SS, 332.3 ps with the rule). The tree builder
 makes the register trees below the taps and the trees behind the small gates
 and on ``reg_clk``.
 

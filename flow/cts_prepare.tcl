@@ -405,8 +405,47 @@ dict for {quadrant members} $large_gates {
       lassign $group x y part
       lappend leaf_centers [list $part $x $y]
     }
-    set branch 0
+    # A leaf that lies more than CLOCK_BRANCH_REACH (um) from the place of
+    # its branch gets a branch of its own, halfway between the gate and the
+    # leaf. The six held_id registers of u_held_gate stand 128 um west of the
+    # branch that took them, the other leaves of which lie within 40 um; their
+    # leaf was the latest sink of the tree at global route (346.2 ps at SS).
+    set gate_x [expr {[$box xMax] / double($dbu)}]
+    set gate_y [expr {[$box yMin] / double($dbu)}]
+    set branch_groups {}
     foreach branch_group [clock_groups $leaf_centers $leaves_per_branch] {
+      lassign $branch_group x y leaves
+      set branch_x [expr {($x + $gate_x) / 2.0}]
+      set branch_y [expr {($y + $gate_y) / 2.0}]
+      set near {}
+      set far {}
+      foreach leaf $leaves {
+        lassign $leaf part leaf_x leaf_y
+        if {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y) > $::env(CLOCK_BRANCH_REACH)} {
+          lappend far $leaf
+        } else {
+          lappend near $leaf
+        }
+      }
+      if {[llength $near] == 0} {
+        set near $far
+        set far {}
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach leaf $near {
+        set sum_x [expr {$sum_x + [lindex $leaf 1]}]
+        set sum_y [expr {$sum_y + [lindex $leaf 2]}]
+      }
+      lappend branch_groups [list [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}] $near]
+      foreach leaf $far {
+        lappend branch_groups [list [lindex $leaf 1] [lindex $leaf 2] [list $leaf]]
+        puts [format "  leaf of %d registers of %s at (%.1f, %.1f) on a branch of its own" \
+          [llength [lindex $leaf 0]] [$gate getName] [lindex $leaf 1] [lindex $leaf 2]]
+      }
+    }
+    set branch 0
+    foreach branch_group $branch_groups {
       lassign $branch_group x y leaves
       set x [expr {($x + [$box xMax] / double($dbu)) / 2.0}]
       set y [expr {($y + [$box yMin] / double($dbu)) / 2.0}]
