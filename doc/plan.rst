@@ -295,8 +295,9 @@ The islands stand on a grid of 30 um over every region of standard-cell rows
 center band, from 40 um west to 15 um east of the tag column) and beside the
 response registers (the band's west end, up to the middle of the second pin
 channel). An anchor on a macro or within 3 um of one is dropped. That gives
-79 islands, 19 of them dense, with 1,027 cells and 125.5 um2 of cell area, 2%
-of the placed cell area. ``flow/spare_islands.tcl`` computes the anchors from
+79 islands, 19 of them dense. With the flip-flop only in the 33 islands of
+the center band (below), they hold 981 cells and 108.8 um2 of cell area,
+1.6% of the routed cell area. ``flow/spare_islands.tcl`` computes the anchors from
 the macros by query, and ``flow/spare_place.tcl`` places each island in the
 nearest two free rows to its anchor, fixed, before global placement. The
 cells are named ``spare_<island>_<kind>_<index>``.
@@ -450,7 +451,14 @@ banks of the north-west quadrant sat 45 to 60 um off a net of 15 loads and
 130 um; at global route its far end slewed at 153 ps and the pin of
 ``u_tag_bank[3]`` was the latest sink of the tree. Last, the script puts a
 delay buffer ahead of the sinks of every leaf that arrives more than 60 ps
-ahead of the latest sink, for up to three rounds.
+ahead of the latest sink, for up to three rounds. The leaves of the response
+registers behind ``u_rsp_gate`` are delayed too while they arrive ahead of
+the latest leaf of the ``way_hit`` registers, whose way select ends on them:
+in release 1.0 the worst setup path of the block, ``way_hit[13]`` to
+``core_rsp_data[3]``, was launched at 306 ps and captured at 240 ps. At the
+clock tree stage this takes 11 delay buffers, and the response leaves then
+arrive no earlier than the latest ``way_hit`` leaf (307.7 ps at SS), within
+the 336.3 ps of the latest sink.
 
 Power grid
 ----------
@@ -745,7 +753,12 @@ it connects: a spare flip-flop for ``p3_fill_active``, on its own clock leaf
 and scan chain, with an inverter ahead of its D, six XOR2 for the set
 compare, three NOR2 and two NAND2 for the fill hold with an inverter for the
 fill-seen flag, and two OA21 that join the fill hold to ``hold_pre`` and
-``collision``. Each spare's inputs leave the island's tie net, and only the
+``collision``. Four spare buffers serve timing: two after the inverter ahead
+of the new flip-flop, whose leaf arrives later than that of
+``p2_fill_active`` (hold at FF read -17.6 ps without them), and one beside
+each NAND2 to take its term to the OA21 of ``collision``, 40 um away, so that
+the NAND2 drives only the hold loop's side (setup at SS read -8.1 ps with
+each NAND2 driving both). That makes 20 spares. Each spare's inputs leave the island's tie net, and only the
 nets whose pins changed are routed again. No cell is added, removed, moved
 or resized, and the fill stays where it is, which
 ``signoff/panaro_l1d_eco.toml`` checks with ``base_layers`` in its

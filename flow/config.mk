@@ -134,6 +134,8 @@ export CLOCK_SKEW_GOAL = 60
 # Leaves of the way_hit registers get a delay only when more than 70 ps early
 export CLOCK_EARLY_SINKS = u_tag_check.way_hit*
 export CLOCK_EARLY_GOAL = 70
+# Leaves of the response registers are delayed while ahead of the latest way_hit leaf
+export CLOCK_LATE_SINKS = core_rsp_data*
 export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -208,6 +208,11 @@ proc clock_leaf_arrivals {} {
 # more than their own goal early. The way select runs from these registers
 # to the response registers across the band, the longest register path of
 # the block, so they launch early as far as the skew limit allows.
+# The leaves of the registers that the way select feeds (CLOCK_LATE_SINKS,
+# the response registers behind u_rsp_gate) are also delayed while they
+# arrive ahead of the latest way_hit leaf, so that the clock does not work
+# against that path. In release 1.0 its worst path was launched at 306 ps
+# and captured at 240 ps, 66 ps against it.
 set skew_goal $::env(CLOCK_SKEW_GOAL)
 set delay_cell $::env(CLOCK_DELAY_CELL)
 proc leaf_goal {net} {
@@ -216,19 +221,37 @@ proc leaf_goal {net} {
   }
   return $::env(CLOCK_SKEW_GOAL)
 }
+proc leaf_matches {net pattern} {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} { return 1 }
+  }
+  return 0
+}
 set delayed 0
+set delayed_late 0
 
 for {set round 1} {$round <= 3} {incr round} {
   set leaves [clock_leaf_arrivals]
   if {[dict size $leaves] == 0} { error "no sink of clk has an arrival at the slow corner" }
   set latest [tcl::mathfunc::max {*}[dict values $leaves]]
   set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
-  set early {}
+  set reference 0.0
   dict for {net time} $leaves {
-    if {$time < $latest - [leaf_goal $net]} { lappend early $net }
+    if {[leaf_matches $net $::env(CLOCK_EARLY_SINKS)]} { set reference [expr {max($reference, $time)}] }
   }
-  puts [format "Clock balance round %d: leaves from %.1f to %.1f ps, %d more than %.0f ps early" \
-    $round $earliest $latest [llength $early] $skew_goal]
+  set early {}
+  set late_count 0
+  dict for {net time} $leaves {
+    if {$time < $latest - [leaf_goal $net]} {
+      lappend early $net
+    } elseif {$time < $reference && [leaf_matches $net $::env(CLOCK_LATE_SINKS)]} {
+      lappend early $net
+      incr late_count
+    }
+  }
+  incr delayed_late $late_count
+  puts [format "Clock balance round %d: leaves from %.1f to %.1f ps, %d more than %.0f ps early, %d ahead of the latest way_hit leaf (%.1f ps)" \
+    $round $earliest $latest [expr {[llength $early] - $late_count}] $skew_goal $late_count $reference]
   if {[llength $early] == 0} break
   foreach net $early {
     set sinks {}
@@ -246,7 +269,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "Clock balance: $delayed delay buffers on early leaves"
+puts "Clock balance: $delayed delay buffers on early leaves, $delayed_late of them on leaves of $::env(CLOCK_LATE_SINKS)"
 report_clock_skew -setup
 report_clock_latency
 
