@@ -24,6 +24,8 @@ HANDOFF_SIGNOFF_OUT = $(if $(filter /%,$(SIGNOFF_OUT)),,$(FLOW_PROJECT)/)$(SIGNO
 SIGNOFF_REPORT_base = $(HANDOFF_SIGNOFF_OUT)/report.json
 SIGNOFF_REPORT_eco = $(HANDOFF_SIGNOFF_OUT)_eco/report.json
 SIGNOFF_REPORT = $(SIGNOFF_REPORT_$(HANDOFF_REVISION))
+SIGNOFF_CONFIG_base = $(FLOW_PROJECT)/signoff/panaro_l1d.toml
+SIGNOFF_CONFIG_eco = $(FLOW_PROJECT)/signoff/panaro_l1d_eco.toml
 
 # Run an OpenROAD session into a log, and show the log's end if it fails
 # $(1) label, $(2) log, $(3) environment and script
@@ -141,7 +143,7 @@ $(HANDOFF_WORK)/sdc_check/signoff_%.slack: $(foreach mode,$(HANDOFF_MODES),$(FLO
 # sign-off constraints
 check-handoff-sdc:
 	$(HANDOFF_MAKE) -j 2 $(HANDOFF_SLACK_FILES) $(HANDOFF_WORK)/panaro_l1d_func_model.sdc
-	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --report $(SIGNOFF_REPORT) --odb $(HANDOFF_ODB) \
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --report $(SIGNOFF_REPORT) --config $(SIGNOFF_CONFIG_$(HANDOFF_REVISION)) --odb $(HANDOFF_ODB) \
 	  --standalone $(HANDOFF_SDC_CHECK) --signoff $(HANDOFF_WORK)/sdc_check \
 	  $(HANDOFF_SDC_FILES) $(HANDOFF_WORK)/panaro_l1d_func_model.sdc
 

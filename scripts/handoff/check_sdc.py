@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import tomllib
 import os
 import re
 import sys
@@ -52,18 +53,30 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_report(path, odb):
-    """The report's figures, once its routed database is found to be this one."""
+def read_report(path, odb, config):
+    """The report's figures, once the layout that it signed off is found to be this one.
+
+    The layout is the [files] odb of the revision's sign-off configuration. The
+    ECO revision's report also names the base's database, as the reference of
+    its frozen checks, so the layout is found by that name, not by being the
+    only database among the report's inputs."""
     if not os.path.isfile(path):
         verdict("signoff_report", False, f"no sign-off report at {path}")
         return {}
+    if not os.path.isfile(config):
+        verdict("signoff_report", False, f"no sign-off configuration at {config}")
+        return {}
+    with open(config, "rb") as stream:
+        name = tomllib.load(stream).get("files", {}).get("odb")
+    if not name:
+        verdict("signoff_report", False, f"{config} names no [files] odb")
+        return {}
     with open(path) as stream:
         report = json.load(stream)
-    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")}
-    if len(layouts) != 1:
-        verdict("signoff_report", False, f"{path} names {len(layouts)} routed databases among its inputs")
+    digest = report.get("inputs", {}).get(name)
+    if digest is None:
+        verdict("signoff_report", False, f"{path} does not name {name} among its inputs")
         return {}
-    (name, digest), = layouts.items()
     same = digest == sha256(odb)
     verdict("signoff_report", same, f"{path}, verdict {report.get('verdict')}, "
             f"{name} {'is' if same else 'is not'} {odb}")
@@ -74,6 +87,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="report.json of the revision's sign-off run")
     parser.add_argument("--odb", required=True, help="the routed database that the sessions timed")
+    parser.add_argument("--config", required=True, help="the revision's sign-off configuration, whose [files] odb the report signed off")
     parser.add_argument("--standalone", required=True, help="folder of the stand-alone sessions' slack files")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off constraints' slack files")
     parser.add_argument("sdc", nargs="+", help="stand-alone constraints to read for forbidden words")
@@ -94,7 +108,7 @@ def main():
                 found[0] if found else f"{len(lines)} lines, {title[:80]}")
 
     # Read the sign-off figures of this layout
-    figures = read_report(args.report, args.odb)
+    figures = read_report(args.report, args.odb, args.config)
 
     # Compare each mode's worst slack with sign-off, and each clock's and
     # port's with the sign-off constraints in the same session
