@@ -41,15 +41,16 @@ spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that
-talk to the block to that insertion. On the layout of run ``eco_session``,
-from which release 1.0 was signed off (its base database is that of run
-``clock_radius``), the block's clock script reads 327.3 ps of insertion at
-SS and 247.0 ps at FF over all sinks, with 67.7 ps of skew at SS and
-63.9 ps at FF (estimates that rest on the SRAMs' typical views). The ECO
-revision shares the tree, and its one new flip-flop hangs on an existing
-leaf: its clock script reads 327.4 and 247.1 ps of insertion and 67.6 and
-63.9 ps of skew. The Liberty views give the clock pin 301.7 ps of insertion at SS and 230.7 ps at FF in both revisions as its
-clock tree path.
+talk to the block to that insertion. On the layout of run ``release_1_1``,
+from which release 1.1 was signed off, the block's clock script reads
+315.6 ps of insertion at SS and 235.0 ps at FF over all sinks, with 58.9 ps
+of skew at SS and 50.6 ps at FF (estimates that rest on the SRAMs' typical
+views). The ECO revision shares the tree; its new flip-flop is a spare
+flip-flop that the base already clocks: its clock script reads the same 315.6 and 235.0 ps of
+insertion and 58.9 and 50.6 ps of skew.
+The Liberty views give the clock pin 290.5 ps of insertion at SS and
+219.2 ps at FF (290.6 and 219.2 ps in the ECO revision) as its clock tree
+path.
 
 ``reg_clk`` enters on the south edge and runs at 100 MHz, asynchronous to
 ``clk``. Every crossing between the two clocks is synchronized inside the
@@ -120,8 +121,8 @@ bump plan must keep their own share outside that 2%. The block's analysis
 assumes bump pads of 16 um in columns 50 um apart, with VDD and VSS
 alternating every 25 um in a column, one column over the tag banks in the
 middle of the block, and 25 pads for each rail. Each pad feeds the M9 straps
-beneath it. With that plan the grid reads 1.15% on VDD and 0.96% on VSS
-(runs ``ir_grid`` and ``eco_session``, both revisions, estimate), which leaves the chip about 0.85% of each
+beneath it. With that plan the grid reads 1.21% on VDD and 0.96% on VSS
+(run ``release_1_1``, both revisions, estimate), which leaves the chip about 0.79% of each
 rail's 2% for the package and bumps. Place your bumps on the same array, or
 rerun the block's analysis with yours: a sparser plan raises the drop.
 
@@ -130,8 +131,8 @@ For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 36.3 mW for the 24 macros. The densest region, a data macro pair with its
 capture logic, reaches about 1.2 W/mm2. The block's own analysis takes
 the macros' power from their typical Liberty views, about 2.6 mW each, which
-is more than these figures. On the signed-off layout of run ``eco_session`` the sign-off power at TT
-was 108.25 mW for the base revision and 108.57 mW for the ECO revision,
+is more than these figures. On the signed-off layout of run ``release_1_1`` the sign-off power at TT
+was 108.36 mW for the base revision and 108.67 mW for the ECO revision,
 with the activity of the testbench's sustained workload run (estimates).
 
 Hand-off views

@@ -60,6 +60,14 @@ clock_radius, ECO          ECO route           not timed  not timed   not timed 
 eco_session, probe 2       ECO route           not timed  not timed   not timed  not run    124    not measured
 eco_session, base          routed, repaired    +13.2      0           +5.5       0          0      6,729
 eco_session, ECO           routed, ECO         +13.3      0           +4.6       0          0      6,731
+spare_islands              detailed placement  -9.8       not timed   not timed  not run    none   not measured
+spare_islands              routed, repaired    +6.1       0           +3.7       0          0      6,905
+spare_islands, ECO 1       routed, ECO         -8.1       not run     -17.6      0          0      not measured
+clock_insertion            clock tree          not timed  not timed   not timed  not run    none   not measured
+clock_sram                 detailed route      not timed  not timed   not timed  0          none   stopped
+clock_reach                routed, repaired    -1.0       -1          +7.0       0          0      not measured
+release_1_1, base          routed, repaired    +7.7       0           +4.9       0          0      6,765
+release_1_1, ECO           routed, ECO         +7.7       0           +4.7       0          0      6,765
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -104,6 +112,13 @@ The records:
 - ``eco_session.rst``: the ECO route's two causes (the scan enable on the port's net, the
   router's state after DRT-1231), each detailed route of the ECO in a session of its own,
   and the closing ``make signoff`` and ``make handoff`` of both revisions
+- ``spare_islands.rst``: the spare islands placed by script, the clock tree's seven attempts
+  with the spare flip-flops, and the base that missed the clock insertion limit
+- ``route_sessions.rst``: the access error (DRT-1231) and the post-route stage's estimate,
+  probed before the base with spare cells was routed, and the router's check that raises it
+- ``clock_insertion.rst``: the clock tree stage probed at global route: the SRAM clock
+  buffers, the buffer that the tree builder moves, a far leaf, and the response leaves
+- ``release_1_1.rst``: the release check of release 1.1, with the two runs beside it
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
@@ -116,5 +131,10 @@ after the clock tree), ``congestion_grt.txt`` (the converged global route of
 use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_congestion.png``
 (busiest layer of each 4.32 um tile, white to red at full use).
 
-``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``eco_session``), written by ``make signoff SIGNOFF_ARGS=--record``; the
+``setup_ss_spare.txt`` is the worst setup path of ``spare_islands``, and
+``setup_ss_release_1_1.txt`` and ``hold_ff_release_1_1.txt`` those of the base of
+``release_1_1``; ``eco_nets_spare.txt`` lists the nets that the ECO of
+``release_1_1`` routed again, with their layers, and its hold-loop path before and after.
+
+``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``release_1_1``), written by ``make signoff SIGNOFF_ARGS=--record``; the
 sign-off command compares later runs with it.

@@ -81,8 +81,8 @@ SLVT share                      9.1%                28%
 hold loop slack at SS           +333.0 ps           at least 100 ps
 setup WNS at SS                 -43.4 ps            0
 hold WNS at FF                  -17.7 ps            0
-scan shift, 16 chains           pass (8,115 flip-flops)
-four-state reset check          pass on the final netlist
+scan shift, 16 chains           pass                8,115 flip-flops
+four-state reset check          pass                final netlist
 floorplan check                 pass
 ==============================  ==================  =====================
 

@@ -95,3 +95,44 @@ separated from it in round 2, because its comparison was taken before the
 comparison split the loss by stage. No change to the estimate was made
 before the base with spare cells was routed, so its rounds rely, as those of
 release 1.0 did, on a last round that changes no long wire.
+
+The access error, continued
+---------------------------
+
+Later runs met the error again, each time on the scan-enable pin of an
+SDFHx1 in a route of a new session: ``u_store_merge.sw_way[11]/SE`` in round
+2 of run ``clock_reach`` (commit 66cc6aa) and
+``u_dtlb.g_entry[11].vpn[10]/SE`` in round 2 of run ``release_1_1`` (commit
+1ae74e2). In each the next session cleared the signal nets within 0.3 um of
+the pin and routed to no marker. The cell's SE pin is an M2 bar of 1.02 um
+across the cell with an M1 stub and its via at each end, and the access point
+that the router stored lies on one end.
+
+The router's source shows where the error is raised (OpenROAD, detailed
+router, ``FlexDRWorker::initNet_term_helper`` in
+``src/drt/src/dr/FlexDR_init.cpp``): when a route worker sets up a net that
+already has wires, it takes as the net's pins those that its wires touch at a
+point inside the worker's route box (``initNets_searchRepair_pin2epMap``),
+and then stops with DRT-1231 if none of such a pin's access points lies inside
+that box. A pin that its net's wiring touches far from every access point
+can thus fail in a worker whose edge falls between the two, however well the
+pin is connected; the original route, whose first iteration sets up pins
+from their access points, does not take that path, and which workers a new
+session builds depends on its iteration and the box offsets. This fits what
+the probes showed: the error needs a routed database and a new session, does
+not depend on the edits, the fill or the pin access step, and goes away once
+the nets around the pin are routed again.
+
+A scan of the routed base of run ``clock_reach`` (``5_route_base.odb``)
+found that of 141,077 pins with a via of their own net inside the pin's box,
+3,597 have every such via 0.4 um or more from the pin's stored access point,
+among them ``u_l2_port.fill_data[97]/SE``, the pin of the ECO route of
+release 1.0, whose net drops onto the east end of the bar 0.86 um from the
+access point on the west stub. The failing pin of run ``release_1_1``,
+however, is touched by its net at its access point, within 6 nm, so the
+mechanism above is not confirmed for it; the stored access point may differ
+from what the new session's pin access computes. A new session that routed
+the unedited base of run ``clock_reach`` passed its first iteration without
+the error (the probe was then stopped). The cause is therefore narrowed to the router's check of pins against
+the worker box on this one pin shape, and not proved. The flow keeps the
+recovery of clearing the nets beside the pin, which no run has needed twice.

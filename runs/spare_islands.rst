@@ -82,3 +82,34 @@ Route
 
 The detailed route ended after 17 iterations with 4 markers, which the
 post-route stage routes again, as in run ``clock_radius``.
+
+The post-route stage read -21.9 ps of setup after the route. Round 1
+estimated +5.2 ps and extraction after its route read -0.9 ps; round 2
+estimated +5.6 ps and read +6.1 ps. Its first route session stopped on
+DRT-1231 at ``u_l2_port.g_wb_chunk[3].chunk_q[74]/SE`` and the second, with
+the 38 nets beside the pin cleared, routed to no marker.
+
+Sign-off and checks
+-------------------
+
+The sign-off command passed every group of the base but ``record`` (cell
+area 6,905.4 um2 against the 6,728.8 um2 recorded for release 1.0), which a
+run with ``--record`` renews: setup +6.1 ps at SS, hold +3.7 ps at FF, IR
+1.147%, power 108.54 mW, wire length 784,362 um, clock slew 47.4 ps at TT.
+The worst setup path is in ``setup_ss_spare.txt``: ``way_hit[13]`` to
+``core_rsp_data[1]``, launched at 313.9 ps and captured at 248.8 ps.
+
+The project's clock script failed: insertion 360.4 ps at SS against
+350 ps, the pin of ``u_tag_bank[3]`` the latest sink and many registers of
+the north-west quadrant at about 356 ps; skew 74.6 ps passed. The hold loop
+kept 277.2 ps, and the floorplan check with the islands, the scan shift and
+the four-state check of the final netlist passed. Run ``clock_insertion``
+traced the clock miss.
+
+The ECO revision's first metal-only version routed its nets in one session
+with no access error, and its frozen groups, ``base_layers`` among them, and
+its equivalence passed; its slack failed, setup -8.1 ps at SS and hold
+-17.6 ps at FF, both on the new logic. The ECO script then took two spare
+buffers after the inverter ahead of the new flip-flop, for hold, and a spare
+buffer beside each NAND2 toward the OA21 of ``collision``, for setup (20
+spares in all). That version is the one of run ``release_1_1``.

@@ -6,117 +6,148 @@ pointer into a 256-entry, 4-way page-number cache instead of a 40-bit physical
 page number. It serves one 16-byte load per cycle, or one store every two
 cycles, with a load-to-use latency of 4 cycles. The block holds 16 data
 macros (256x128), 7 tag macros (64x28), one page-number macro (64x256) and
-43,000 to 47,000 standard cells after the clock tree and repair, depending
-on the run.
+43,286 standard cells after the clock tree and repair, of which 981 are
+spare cells in 79 islands (108.8 um2, 1.6% of the cell area).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of the base revision of run `clock_radius` (flow of commit bc48ec6; run
-`eco_session` rebuilt the same database byte for byte), 259.5 x
-228.2 um core: data macros (blue) in mirrored pairs along the north and south
-edges, tag banks in a column and the page-number macro at the east end of the
-center band, registers green, other cells grey, clock buffers and gates red
-with the tree above the leaves in orange, from the clock pin at the northeast
-corner to the root at the die center.*
+*Routed layout of the base revision of run `release_1_1` (commit 1ae74e2),
+259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
+and south edges, tag banks in a column and the page-number macro at the east
+end of the center band, registers green, other cells grey, spare islands
+purple, clock buffers and gates red with the tree above the leaves in
+orange, from the clock pin at the northeast corner to the root at the die
+center.*
 
 ## Status
 
-Both revisions are signed off on run `eco_session`, a clean checkout with
-an empty `build/`: `make finish` built the base revision from synthesis to
-GDS at commit fd75a59, the checkout was fast-forwarded to commit 0853fd6
-(which changes only the ECO scripts), and `make signoff
-SIGNOFF_ARGS=--record ECO_THREADS=8` kept the base stages by their content
-hashes, applied the ECO script to the routed base database, ran the
-sign-off command on each revision and the project's own checks on both;
-every step passed
-([runs/eco_session.rst](runs/eco_session.rst)). The base database is byte
-for byte that of the earlier run `clock_radius` (commit bc48ec6), whose
-record gives the flow's figures ([runs/clock_radius.rst](runs/clock_radius.rst)).
+Release 1.1 is commit 1ae74e2 ([doc/release_1.1.rst](doc/release_1.1.rst)).
+Its figures come from run `release_1_1`: `make signoff
+SIGNOFF_ARGS=--record` at that commit from a clean checkout with an empty
+`build/`, the flow on 8 threads, then `make handoff` in the same checkout
+([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` ran every
+step and ended with one failed, the latency comparison (below). The commits
+after 1ae74e2 change documents, run records, report excerpts, the layout
+picture and the hand-off constraints check (below), nothing that builds the
+layout.
 Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 - `signoff/panaro_l1d.toml` (base): SIGNOFF PASS, 28 groups passing.
-- `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing,
-  `frozen` and `goals` among them (12 cells added, none moved, removed or
-  resized; 142 nets rerouted).
-- The project's checks passed on both: the clock script, the scan shift of
-  all 16 chains of the final netlist, the four-state reset check on the
-  final netlist (and the RTL), the hold loop, and on the base the floorplan
-  check.
-- `make handoff` wrote the views of both revisions from the same databases
-  and the view check passed on each (Liberty insertion of `clk` 301.7 ps at SS and 230.7 ps at FF in both).
-- signoff/pending is empty.
+- `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among them) and `goals` with them: no cell added, moved, removed or resized, 20 spare cells connected, 41 nets routed again.
+- The project's checks on the base: the clock script (insertion 315.6 ps
+  at SS against 350 ps), the hold loop, the scan shift of all 16 chains
+  and the four-state reset check of the final netlist (and the RTL), and
+  the floorplan check with the spare islands: all pass. On the ECO revision the same checks pass (insertion 315.6 ps, hold loop +268.9 ps), and the latency comparison fails, below.
+- `make handoff` in the same checkout wrote the views of both revisions,
+  and the view checks passed on each (Liberty insertion of `clk` 290.5 ps
+  at SS and 219.2 ps at FF in the base, 290.6 and 219.2 ps in the ECO
+  revision). The check of the stand-alone constraints passed on the base
+  (sign-off slack within 0.04 ps) and stopped on the ECO revision before
+  comparing: it looked for the only routed database among the sign-off
+  report's inputs, and the ECO report also names the base's, as the
+  reference of its frozen checks. The check now takes the layout that the
+  revision's sign-off configuration names (commit after 1ae74e2); run again
+  on the same views and reports, it passed on both revisions (ECO within
+  0.15 ps), and it failed when given the base's database against the ECO
+  report.
+- signoff/pending holds one row, `latency`: the port latencies of the ECO
+  revision, below.
 
-Open: nothing that the requirements ask for. The known weaknesses below
-stay, and the ECO route's pin without access point (DRT-1231 on a
-scan-enable pin that the ECO does not touch) is handled by the ECO route
-script but its cause in the router was not analysed.
+Open:
 
-Figures rest on run `eco_session` (flow of commit 0853fd6). Every figure
-with an SRAM on its path, the clock figures at the SRAM pins, the drop and
-the power rest on the SRAMs' typical-only views and are estimates.
+- Port latencies of the ECO revision (`make latency`, on the RTL of both
+  revisions): every outcome but three counts the same in both. A load
+  whose chunk comes in a fill's first beat, and a load or a store to a
+  chunk that a fill in progress has already written, take 37, 39 and 39
+  cycles in the ECO revision, against a limit of 34 that follows from what
+  the ECO specifies (held until the fill's last beat), and the fill's last
+  beat comes two or three cycles later than in the base. The cause is in
+  `eco/rtl.patch`, which keeps the base's exit from the fill wait; the patch
+  is part of the ECO's definition and is kept as it is, so the miss stands
+  (interface specification, section Latencies).
+- The router's access error (DRT-1231) on a routed layout in a new session:
+  met once more in the base's post-route stage of this run, on an SDFHx1
+  scan-enable pin, and recovered by clearing the 38 nets beside the pin. The
+  router's source shows the check that raises it (a pin that its net's
+  wiring touches inside a route worker must have an access point inside
+  that worker); it is confirmed for the pin of release 1.0's ECO route but
+  not for this run's pin ([runs/route_sessions.rst](runs/route_sessions.rst)).
+  The metal-only ECO route did not meet it and routed only its 41 nets.
+- The worst setup path is still launched later than it is captured: the
+  response registers now take delay buffers until they arrive no earlier
+  than the latest `way_hit` leaf at the tree stage, and the skew against
+  the path fell from 66 ps in release 1.0 to 33.6 ps at sign-off (launch
+  279.2 ps, capture 245.6 ps, each with 5% OCV), about 7 ps of it nominal.
+- The post-route stage's first round routes every net again and its
+  estimate can't foresee a whole new route (36.4 ps too well in this run);
+  the later rounds, which route only their nets, came within 1.4 ps.
+
+Figures rest on run `release_1_1` (commit 1ae74e2). Every figure with an
+SRAM on its path, the clock figures at the SRAM pins, the drop and the
+power rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Base revision | ECO revision | Source |
 | --- | --- | --- | --- | --- |
 | Load bandwidth | 16 bytes per cycle | 16.0 | 16.0 | sign-off bench `test=workload` |
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +13.2 ps func, +662 ps shift (met) | +13.3 ps func, +662 ps shift (met) | sign-off slack |
-| Hold at FF | WNS >= 0 | +5.5 ps, both modes (met) | +4.6 ps, both modes (met) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +295.8 ps | +292.7 ps | hold-loop script |
-| Clock insertion delay | at most 350 ps | 327.3 ps at SS, 247.0 ps at FF (met) | 327.4 ps at SS, 247.1 ps at FF (met) | clock script |
-| Clock skew, all sinks | at most 80 ps | 67.7 ps at SS, 63.9 ps at FF (met) | 67.6 ps at SS, 63.9 ps at FF (met) | clock script |
-| Clock slew at TT | at most 60 ps | sign-off clocks pass; 50.3 ps worst | sign-off clocks pass; 50.3 ps worst | sign-off clocks |
-| SLVT share of cells | at most 28% | 10.0% | 10.0% | clock script |
-| Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree (one new sink) and V7 to M9 | floorplan check; ECO sign-off `frozen` |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 0 markers after the ECO route's second session (met) | flow logs, sign-off routing |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +7.7 ps func, +663.6 ps shift (met) | +7.7 ps func, +663.6 ps shift (met) | sign-off slack |
+| Hold at FF | WNS >= 0 | +4.9 ps, both modes (met) | +4.7 ps, both modes (met) | sign-off slack |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps | +268.9 ps | hold-loop script |
+| Clock insertion delay | at most 350 ps | 315.6 ps at SS, 235.0 ps at FF (met) | 315.6 ps at SS, 235.0 ps at FF (met) | clock script |
+| Clock skew, all sinks | at most 80 ps | 58.9 ps at SS, 50.6 ps at FF (met) | 58.9 ps at SS, 50.6 ps at FF (met) | clock script |
+| Clock slew at TT | at most 60 ps | sign-off clocks pass; 49.3 ps worst | sign-off clocks pass; 49.3 ps worst | sign-off clocks |
+| SLVT share of cells | at most 28% | 9.6% | 9.6% | clock script |
+| Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree and every base layer, V7 to M9 among them (0 changes) | floorplan check; ECO sign-off `frozen` |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 41 nets routed again, no other net moved, 0 markers after the first session (met) | flow logs, sign-off routing |
 | DRC | no marker beyond a stock block's | pass | pass | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Static IR drop | at most 2% per rail | 1.15% VDD, 0.96% VSS (met, estimate) | 1.15% VDD, 0.96% VSS (met, estimate) | sign-off ir |
-| ECO size | at most 200 cells added, 400 moved |  | 12 added, 0 moved (met) | sign-off frozen and goals |
+| Static IR drop | at most 2% per rail | 1.21% VDD, 0.96% VSS (met, estimate) | 1.21% VDD, 0.96% VSS (met, estimate) | sign-off ir |
+| ECO size | at most 200 cells added, 400 moved |  | 0 added, 0 moved, 20 spare cells connected (met) | sign-off frozen and goals |
 | ECO equivalence | proved |  | pass, final netlist against the patched synthesis | ECO sign-off equiv |
-| Port latencies | as the base | 4-cycle load-to-use | 4-cycle load-to-use in the workload run; per-outcome cycles not compared by a separate check | ECO sign-off bench |
-| Power | none set | 108.25 mW at TT (estimate) | 108.57 mW at TT (estimate) | sign-off power, workload activity |
+| Port latencies | as the base, but for the hold the ECO specifies | per outcome, `make latency` | **not met**: 3 of 16 outcomes over the limit that the ECO allows (37, 39, 39 cycles against 34) and the fill's last beat 2 to 3 cycles later; the rest the same | latency comparison |
+| Power | none set | 108.36 mW at TT (estimate) | 108.67 mW at TT (estimate) | sign-off power, workload activity |
 | Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met) | sign-off electrical |
-| Scan chains | 16, flushed | 16 chains, 8,109 flip-flops, shift passes | 16 chains, 8,110 flip-flops, shift passes | scan shift of the final netlist |
-| Cell area | none set | 6,728.8 um2 | 6,730.6 um2 | sign-off size |
+| Scan chains | 16, flushed | 16 chains, 8,142 flip-flops (33 spare), shift passes | 16 chains, 8,142 flip-flops, shift passes | scan shift of the final netlist |
+| Cell area | none set | 6,764.7 um2, 43,286 cells, of which 981 spare cells of 108.8 um2 | 6,764.7 um2, the same cells | sign-off size; floorplan check |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
 base bench, and each is proved to change nothing at the ports by induction
 over the RTL (`scripts/mutant_equiv/prove.sh`): a DTLB write guard (mutant
-1), the DTLB's shootdown guard of a refill (92) and an L2-port term (95). In the ECO
-revision the store-stream mutant of the fill state (107) survives too,
-because there no store meets a beat write outside a hold. In the ECO
+1), the DTLB's shootdown guard of a refill (92) and an L2-port term (95). In
+the ECO revision the store-stream mutant of the fill state (107) survives
+too, because there no store meets a beat write outside a hold. In the ECO
 revision a held miss may read again before the last beat and be held again,
-so fills under a miss take a few cycles longer, and its new flip-flop
-`u_array_ctrl.p3_fill_active` has no reset. The ECO uses one new flip-flop,
-not the two of the requirements' estimate, since the second would duplicate
-an existing register. The clock slew at TT meets its limit on the routed
-layout only after the post-route stage splits the leaves behind the small
-clock gates (in `clock_radius` 59 clock pins read over 52 ps and the worst
-82.8 ps before the split, 50.3 ps after). The post-route stage's first two
-rounds route far more than they change and read 54 to 68 ps of setup worse
-than their own estimate; the third round's swaps close it. The post-route stage of the base flow (`flow/route_repair.tcl`) still
-routes again in the same OpenROAD session after DRT-1231, where the ECO
-route found the router's state left behind; no base run has met that case
-since, and it was not changed.
+so fills under a miss take a few cycles longer (the latency miss above), and
+the spare flip-flop that holds the fill-active flag at P3 has no reset. The
+ECO uses one new flip-flop, not the two of the requirements' estimate, since
+the second would duplicate an existing register. The clock slew at TT meets
+its limit on the routed layout only after the post-route stage splits the
+leaves behind the small clock gates. The spare flip-flops sit only in the
+islands of the center band, since elsewhere the nearest ungated clock leaf
+lies up to 115 um away; a change that needs a flip-flop outside the band
+needs clock wiring of its own.
 
 ## How it was closed
 
 The first routed layout (`route_first`) failed sign-off. Each class of miss
 was worked at its cause:
 
-| Class | Change | Result in `clock_radius` |
+| Class | Change | Result |
 | --- | --- | --- |
-| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +13.2 ps at sign-off |
-| Hold at FF | chains restitched by clock arrival after the tree, hold repaired without reaching a cap | +5.5 ps at sign-off |
+| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +7.7 ps at sign-off (`release_1_1`) |
+| Hold at FF | chains restitched by clock arrival after the tree, hold repaired without reaching a cap | +4.9 ps at sign-off (`release_1_1`) |
 | Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | no pin over the limits at sign-off |
 | Clock tree | trunk and taps by script, trees behind the large gates built by location with leaves split by radius only where needed, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks and the clock script pass |
-| Static IR drop | grid redesigned over the tag column and at the bumps | 1.15% VDD, 0.96% VSS (estimate) |
+| Static IR drop | grid redesigned over the tag column and at the bumps | 1.21% VDD, 0.96% VSS (estimate, `release_1_1`) |
 | RTL check | synthesis without state recoding | sign-off rtl passes |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
 | Slew at every corner | 10% margin at global route, slew repair after routing, buffers for the loads that extraction reads over the limit, taps and select cells out of the channel mouths | no pin over the limit at sign-off |
 | ECO route | new flip-flop on its leaf's scan enable; each detailed route in an OpenROAD session of its own, after the router kept stale state in the session that stopped on DRT-1231 | 0 markers in the second session (`eco_session`) |
+| Metal-only ECO | 79 spare islands placed by script before global placement, inputs tied, flip-flops on the nearest ungated leaf and in the chains; the ECO script maps the change onto the nearest unused spares and routes only its nets, each post-route and ECO route in a session of its own | 20 spares, 41 nets, no other net routed again, base layers frozen (`release_1_1`) |
+| Clock insertion with the islands | the buffer that the tree builder moves to its root taken out, SRAM clock buffers on a sibling of the branch driver, far leaves on branches of their own (`clock_insertion`) | 315.6 ps at SS against 360.4 ps in `spare_islands` |
+| Skew against the way select | response leaves delayed until no earlier than the latest way_hit leaf | 33.6 ps against the worst path, from 66 ps in release 1.0 |
 
 Also closed: the specification and its review table, the two protocol
 models, the reference model, the RTL of every unit (frozen, see below), the
@@ -153,9 +184,14 @@ sources, and rumur for the protocol models.
 | `make route-repair` | timing repair on the routed database by ECO, written as the database that the finishing stage reads |
 | `make finish` | the flow to the routed and repaired database and GDS |
 | `make eco-bench` | the ECO revision's bench on the patched copy of the sources in `build/eco/` |
-| `make eco-finish` | the ECO script on the routed base database, its route and GDS |
+| `make eco-finish` | the ECO script on the routed base database: the changed logic mapped onto spare cells, only its nets routed again, GDS |
+| `make eco-nets` | the nets that the ECO revision rerouted, with their layers, against the base |
+| `make latency` | the directed latency run on the base and the patched RTL, compared outcome by outcome (`make latency-bad` shows the comparison failing on a planted one-cycle difference) |
+| `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
+| `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands (`make check-floorplan-spare-bad` shows it failing on an untied spare input) |
 | `make signoff` | both revisions to GDS, then `signoff` on each and the project's own checks |
-| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
+| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
+| `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
 | `make layout-picture` | the small layout picture of the routed base |
 | `make drop-map` | the drop map of a sign-off run's IR reports |
 | `make model` | the two Murphi models of the protocol (outside CI) |
@@ -171,4 +207,6 @@ stage is redone when the content of its inputs changes.
 - [Microarchitecture](doc/microarchitecture.rst): array arbitration, background work and assertions
 - [Design review](doc/design_review.rst): faults found in the plan, their fixes and their tests
 - [Integration notes](doc/integration.rst): pins, clocks, resets, scan and hand-off views
-- [Release 1.0](doc/release_1.0.rst): the release's commit, verdicts and figures of both revisions
+- [Release 1.1](doc/release_1.1.rst): the release's commit, verdicts, figures and open items of both revisions
+- [Release 1.0](doc/release_1.0.rst): the earlier release, commit 5ba0b8f
+- [Runs](runs/README.rst): the record of every flow run that decided something
