@@ -142,9 +142,10 @@ What is left open
 * The router's access error (DRT-1231) on a routed layout in a new session
   was met again in the base's post-route stage, on the scan-enable pin of an
   SDFHx1, and the next session recovered by clearing the 38 signal nets
-  beside the pin. The check in the router that raises it is known; that it
-  is the cause is shown for the pin of release 1.0's ECO route, not for this
-  run's pin. The metal-only ECO route did not meet it.
+  beside the pin. The check in the router that raises it is known, and the
+  pin of release 1.0's ECO route has what that check needs to fail, but this
+  run's pin does not, so the cause is narrowed, not proved. The metal-only
+  ECO route did not meet it.
 * The worst setup path is still captured 33.6 ps before it is launched, of
   which about 7 ps are nominal and the rest the 5% OCV on the two branches.
 * The post-route stage's first round routes every net again from the

@@ -70,8 +70,11 @@ Open:
   scan-enable pin, and recovered by clearing the 38 nets beside the pin. The
   router's source shows the check that raises it (a pin that its net's
   wiring touches inside a route worker must have an access point inside
-  that worker); it is confirmed for the pin of release 1.0's ECO route but
-  not for this run's pin ([runs/route_sessions.rst](runs/route_sessions.rst)).
+  that worker). The pin of release 1.0's ECO route has what that check needs
+  to fail (its net touches it 0.86 um from its access point), this run's
+  failing pin does not, and no probe has shown a worker edge between the
+  two, so the cause is narrowed, not proved
+  ([runs/route_sessions.rst](runs/route_sessions.rst)).
   The metal-only ECO route did not meet it and routed only its 41 nets.
 - The worst setup path is still launched later than it is captured: the
   response registers now take delay buffers until they arrive no earlier
