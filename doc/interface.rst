@@ -263,8 +263,8 @@ In each cycle one owner uses it, chosen in this order:
 #. the store write of the store that was at P3 in the previous cycle;
 #. the held access, in the cycle of its ``miss`` decision;
 #. the held access's read after a wait for a fill ends, that is once the fill
-   has written the held chunk or has ended, unless background work holds a
-   lock on its set;
+   has written the held chunk or has ended (base revision) or once the fill
+   has ended (ECO revision), unless background work holds a lock on its set;
 #. background work: fill beat writes, write-back reads, snoops, page-number
    lookups, the page walk and the flush;
 #. other later reads of the held access;
@@ -548,9 +548,9 @@ Outcome                   Access, and what is counted                           
                           last beat
 ``store_fill_wait``       store to a line in fill whose held access waits for the    34    34
                           last beat
-``load_miss_first_beat``  load that misses, with its chunk in the fill's first beat  25    37
-``load_fill_set``         load of a chunk that a fill in progress has written        4     39
-``store_fill``            store to a chunk that a fill in progress has written       4     39
+``load_miss_first_beat``  load that misses, with its chunk in the fill's first beat  25    31
+``load_fill_set``         load of a chunk that a fill in progress has written        4     34
+``store_fill``            store to a chunk that a fill in progress has written       4     34
 ========================  =========================================================  ====  ====
 
 In ``load_fill_wait``, ``store_fill_wait``, ``load_fill_set`` and
@@ -576,9 +576,7 @@ and it is 34 cycles for each of the three. The fill's last beat must not come
 later than in the base revision, and every other count must be the same in
 both.
 
-The ECO revision as measured takes longer than this limit. Once the fill
-has written as many beats as the base revision needs for the held chunk, the
-held access reads the array in three cycles out of four until the fill ends,
-and the beat writes wait for the fourth. The last beat is then taken two or
-three cycles later than in the base revision, and the three accesses complete
-in 37 and 39 cycles.
+In the ECO revision the held access reads the array only after the fill's
+last beat, so no beat write waits for it. In ``load_miss_first_beat`` the last
+beat is therefore taken three cycles earlier than in the base revision, whose
+held access reads the first chunk between the beats.

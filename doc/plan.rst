@@ -746,6 +746,14 @@ match joins the hold term and sends the held access to the fill wait, so
 every access that read the set of a fill in progress completes only with a
 read after the last beat.
 
+The held access leaves the fill wait only when the fill ends. The base lets it
+go once the count of beats written passes its chunk, which tells nothing of
+the chunks written once beats come in any order. Kept in the ECO revision, that
+exit sends the held access back to the array between the beats, where it finds
+the fill hold again and takes the array in three cycles out of four, so the
+beat writes wait and the last beat comes two or three cycles late (the port
+latencies measured 37 and 39 cycles against 34 in run ``release_1_1``).
+
 The change is made in metal alone, on the spare cells of the base (see
 Spare cells). ``flow/eco_apply.tcl`` maps the changed logic onto spares and
 takes, for each gate, the nearest unused spare of its kind to the cells that
@@ -758,8 +766,12 @@ of the new flip-flop, whose leaf arrives later than that of
 ``p2_fill_active`` (hold at FF read -17.6 ps without them), and one beside
 each NAND2 to take its term to the OA21 of ``collision``, 40 um away, so that
 the NAND2 drives only the hold loop's side (setup at SS read -8.1 ps with
-each NAND2 driving both). That makes 20 spares. Each spare's inputs leave the island's tie net, and only the
-nets whose pins changed are routed again. No cell is added, removed, moved
+each NAND2 driving both). The base leaves the fill wait through one gate
+that reads ``fill_active``, the inverted top bit of the beat count and the
+inverted compare with the held chunk. A spare inverter whose input stays on
+its island's tie drives the last two high, so ``fill_active`` alone ends the
+wait. That makes 21 spares. The other spares' inputs leave the island's tie
+net, and only the nets whose pins changed are routed again. No cell is added, removed, moved
 or resized, and the fill stays where it is, which
 ``signoff/panaro_l1d_eco.toml`` checks with ``base_layers`` in its
 ``[frozen]`` table, besides ports, pins, pin order, outline, clock tree and

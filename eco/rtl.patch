@@ -72,6 +72,18 @@
                              held_state <= HELD_WAIT_FILL;
                          end
                          else begin
+@@ -512,8 +527,10 @@
+                         end
+                     end
+                 end
++                // The count of beats written no longer names the chunks
++                // written, so the held access waits for the fill's end.
+                 HELD_WAIT_FILL: begin
+-                    if (!fill_active || (fill_written > {1'b0, held_chunk})) begin
++                    if (!fill_active) begin
+                         held_state <= HELD_READ;
+                         held_priority <= 1'b1;
+                     end
 --- a/rtl/panaro_l1d.sv
 +++ b/rtl/panaro_l1d.sv
 @@ -415,6 +415,7 @@

@@ -105,7 +105,7 @@ proc location_of {inst} {
 # Its inputs leave the island's tie net and its output gets a net of its own.
 set used {}
 set dirty_nets {}
-proc take_spare {kind point label} {
+proc take_spare {kind point label {keep_ties 0}} {
   global spares used dirty_nets
   if {![dict exists $spares $kind]} { error "no spare $kind in the base" }
   lassign $point x y
@@ -126,7 +126,7 @@ proc take_spare {kind point label} {
   foreach iterm [$best getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[string match spare_*_tie [$net getName]]} {
+    if {!$keep_ties && [string match spare_*_tie [$net getName]]} {
       $net setDoNotTouch 0
       $iterm disconnect
       lappend dirty_nets $net
@@ -252,6 +252,66 @@ foreach {register label} [list $hold_pre hold_pre $collision collision] {
     $iterm disconnect
     $iterm connect $net
   }
+}
+
+# End the fill wait only with the fill
+# The base leaves the wait once the beats written outnumber the held chunk,
+# through one gate that keeps the access waiting while fill_active, the
+# inverted top bit of fill_written and the inverted compare with held_chunk
+# are all high. Tying the last two high leaves fill_active alone. A spare
+# inverter whose input stays on its island's tie gives the high level.
+set fill_active_net [$block findNet fill_active]
+if {$fill_active_net eq "NULL"} { error "the base database has no net fill_active" }
+set held_chunk [list [register {held_chunk\[0\]$_DFF_P_}] [register {held_chunk\[1\]$_DFF_P_}]]
+set fill_written_top [register {u_array_ctrl.fill_written\[2\]$_SDFFE_PP0P_}]
+
+# Nets that carry a register's output, through buffers and a few gates
+proc cone_of {nets depth buffers_only} {
+  set cone $nets
+  set front $nets
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [scan_only $iterm]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} continue
+        if {$buffers_only && ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [lsearch -exact $cone $output] >= 0} continue
+        lappend cone $output
+        lappend next $output
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+set top_nets [cone_of [list [output_of $fill_written_top]] 4 1]
+set compare_nets [cone_of [lmap inst $held_chunk { output_of $inst }] 3 0]
+
+# Find the one gate that reads fill_active, the top bit and the compare
+set wait_gates {}
+foreach iterm [$fill_active_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set top_pin ""
+  set compare_pin ""
+  foreach input [$inst getITerms] {
+    if {[$input isOutputSignal] || [$input getNet] eq "NULL"} continue
+    if {[lsearch -exact $top_nets [$input getNet]] >= 0} { set top_pin $input }
+    if {[lsearch -exact $compare_nets [$input getNet]] >= 0} { set compare_pin $input }
+  }
+  if {$top_pin ne "" && $compare_pin ne ""} { lappend wait_gates [list $inst $top_pin $compare_pin] }
+}
+if {[llength $wait_gates] != 1} { error "found [llength $wait_gates] gates that keep the held access in the fill wait, not one" }
+lassign [lindex $wait_gates 0] wait_gate top_pin compare_pin
+puts "ECO: fill wait gate [$wait_gate getName] ([[$wait_gate getMaster] getName]), tying [[$top_pin getMTerm] getName] and [[$compare_pin getMTerm] getName] high"
+set tie_high [take_spare inv [location_of $wait_gate] fill_wait_high 1]
+foreach iterm [list $top_pin $compare_pin] {
+  lappend dirty_nets [$iterm getNet]
+  $iterm disconnect
+  connect [$iterm getInst] [[$iterm getMTerm] getName] [output_net $tie_high]
 }
 
 # Keep the used spares out of later repair, like the unused ones
