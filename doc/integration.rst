@@ -41,7 +41,7 @@ spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that
-talk to the block to that insertion. On the layout of run ``release_1_1``,
+talk to the block to that insertion. On the layout of run ``release_1_1b``,
 from which release 1.1 was signed off, the block's clock script reads
 315.6 ps of insertion at SS and 235.0 ps at FF over all sinks, with 58.9 ps
 of skew at SS and 50.6 ps at FF (estimates that rest on the SRAMs' typical
@@ -122,7 +122,7 @@ assumes bump pads of 16 um in columns 50 um apart, with VDD and VSS
 alternating every 25 um in a column, one column over the tag banks in the
 middle of the block, and 25 pads for each rail. Each pad feeds the M9 straps
 beneath it. With that plan the grid reads 1.21% on VDD and 0.96% on VSS
-(run ``release_1_1``, both revisions, estimate), which leaves the chip about 0.79% of each
+(run ``release_1_1b``, both revisions, estimate), which leaves the chip about 0.79% of each
 rail's 2% for the package and bumps. Place your bumps on the same array, or
 rerun the block's analysis with yours: a sparser plan raises the drop.
 
@@ -131,8 +131,8 @@ For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 36.3 mW for the 24 macros. The densest region, a data macro pair with its
 capture logic, reaches about 1.2 W/mm2. The block's own analysis takes
 the macros' power from their typical Liberty views, about 2.6 mW each, which
-is more than these figures. On the signed-off layout of run ``release_1_1`` the sign-off power at TT
-was 108.36 mW for the base revision and 108.67 mW for the ECO revision,
+is more than these figures. On the signed-off layout of run ``release_1_1b`` the sign-off power at TT
+was 108.36 mW for the base revision and 108.25 mW for the ECO revision,
 with the activity of the testbench's sustained workload run (estimates).
 
 Hand-off views
@@ -252,10 +252,9 @@ and cells in the same places. The ECO revision is made in metal on spare
 cells of the base, so they differ only in their wiring above the cells, and
 the GDS, netlist, SPEF and Liberty views must be taken as a set from one
 revision. Their latencies are the same at every port except where an access
-meets a fill in progress (interface specification, section Latencies). In
-the ECO revision as built, such an access completes 3 to 5 cycles after the
-fill's last beat allows and the last beat itself comes 2 to 3 cycles later,
-which the ECO does not specify.
+meets a fill in progress (interface specification, section Latencies). There
+the ECO revision completes the access after the fill's last beat, and the
+last beat comes no later than in the base revision.
 
 Choose the revision when the L2 change is decided:
 
@@ -277,10 +276,10 @@ Known weaknesses
 * Parity errors are not reported. An M line whose tag parity fails is
   dropped, and its data is lost. Page-number parity is written but not
   checked.
-* The ECO route's first session stops on a pin without access point on a
-  scan-enable leaf that the ECO does not touch, and its second session,
-  with the nets beside the pin cleared, routes clean; why the router found
-  no access point there was not analysed. A new ECO on a later base layout
-  may need more sessions, which ``make eco-route`` runs up to 8 times.
-* In the ECO revision a held miss may read again before its fill's last
-  beat and be held again, so a miss under a fill takes a few cycles longer.
+* A detailed route in a new session can stop on a pin without access point
+  (DRT-1231) where a wire of the pin's own net ends on the pin at a worker
+  edge and the pin's access points lie beyond that edge. The scan-enable
+  pin of the SDFHx1, an M2 bar, is the usual case. The flow's next session
+  clears the nets beside the pin and routes clean. The ECO route of this
+  release did not meet it, but a new ECO on this base may, and
+  ``make eco-route`` runs up to 8 sessions.

@@ -68,6 +68,9 @@ clock_sram                 detailed route      not timed  not timed   not timed 
 clock_reach                routed, repaired    -1.0       -1          +7.0       0          0      not measured
 release_1_1, base          routed, repaired    +7.7       0           +4.9       0          0      6,765
 release_1_1, ECO           routed, ECO         +7.7       0           +4.7       0          0      6,765
+eco_fill_wait, ECO         routed, ECO         +7.7       0           +5.3       0          0      6,765
+release_1_1b, base         routed, repaired    +7.7       0           +4.9       0          0      6,765
+release_1_1b, ECO          routed, ECO         +7.7       0           +5.3       0          0      6,765
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -115,10 +118,15 @@ The records:
 - ``spare_islands.rst``: the spare islands placed by script, the clock tree's seven attempts
   with the spare flip-flops, and the base that missed the clock insertion limit
 - ``route_sessions.rst``: the access error (DRT-1231) and the post-route stage's estimate,
-  probed before the base with spare cells was routed, and the router's check that raises it
+  probed before the base with spare cells was routed, the router's check that raises it, and
+  its cause shown on the input of the route that met it in ``release_1_1b``
 - ``clock_insertion.rst``: the clock tree stage probed at global route: the SRAM clock
   buffers, the buffer that the tree builder moves, a far leaf, and the response leaves
-- ``release_1_1.rst``: the release check of release 1.1, with the two runs beside it
+- ``release_1_1.rst``: the first release check of release 1.1, with the two runs beside it,
+  which failed the ECO revision's latency comparison
+- ``eco_fill_wait.rst``: the ECO's held access made to wait for the fill's end, and the ECO
+  stage run again on the base of ``release_1_1``
+- ``release_1_1b.rst``: the release check of release 1.1 at commit 8b3b87d
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
@@ -133,8 +141,8 @@ use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_co
 
 ``setup_ss_spare.txt`` is the worst setup path of ``spare_islands``, and
 ``setup_ss_release_1_1.txt`` and ``hold_ff_release_1_1.txt`` those of the base of
-``release_1_1``; ``eco_nets_spare.txt`` lists the nets that the ECO of
-``release_1_1`` routed again, with their layers, and its hold-loop path before and after.
+``release_1_1``, whose base ``release_1_1b`` built again byte for byte; ``eco_nets_spare.txt`` lists the nets that the ECO of
+``release_1_1b`` routed again, with their layers, and its hold-loop path before and after.
 
-``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``release_1_1``), written by ``make signoff SIGNOFF_ARGS=--record``; the
+``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``release_1_1b``), written by ``make signoff SIGNOFF_ARGS=--record``; the
 sign-off command compares later runs with it.

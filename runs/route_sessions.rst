@@ -128,11 +128,56 @@ found that of 141,077 pins with a via of their own net inside the pin's box,
 3,597 have every such via 0.4 um or more from the pin's stored access point,
 among them ``u_l2_port.fill_data[97]/SE``, the pin of the ECO route of
 release 1.0, whose net drops onto the east end of the bar 0.86 um from the
-access point on the west stub. The failing pin of run ``release_1_1``,
-however, is touched by its net at its access point, within 6 nm, so the
-mechanism above is not confirmed for it; the stored access point may differ
-from what the new session's pin access computes. A new session that routed
-the unedited base of run ``clock_reach`` passed its first iteration without
-the error (the probe was then stopped). The cause is therefore narrowed to the router's check of pins against
-the worker box on this one pin shape, and not proved. The flow keeps the
-recovery of clearing the nets beside the pin, which no run has needed twice.
+access point on the west stub.
+
+The cause, shown
+----------------
+
+Run ``release_1_1b`` met the error again on ``u_dtlb.g_entry[11].vpn[10]/SE``
+in its round 2 route, as ``release_1_1`` had, since both ran the same flow on
+the same inputs. Its round 2 edit database (the route session's input) was
+kept, and a new session routed it once more on one thread with
+``detailed_route -verbose 2``, which prints each worker's route box as the
+worker starts. The error came in the same iteration on the same pin, and the
+worker that raised it was the last to start before it::
+
+    start DR worker (BOX) ( 207.48 87.78 ) ( 211.47 91.77 )
+    [ERROR DRT-1231] Pin u_dtlb.g_entry\[11\].vpn\[10\]$_DFF_P_/SE does not have access point
+
+The pin and its net's wire in that database:
+
+=================================  =================================================
+Object                             Place (um)
+=================================  =================================================
+SE pin, M2 bar                     x 211.459 to 212.477, y 91.206 to 91.224
+SE pin, west M1 stub               x 211.464 to 211.482
+stored access point (M1)           (211.473, 91.107)
+net ``net16881``, M2 segment       (210.105, 91.215) to (211.470, 91.215), square end
+net ``net16881``, M2 segment       (211.470, 91.215) to (211.473, 91.215)
+=================================  =================================================
+
+The earlier route split the net's M2 wire at x = 211.470, a worker edge of
+its own, 3 nm west of the access point and on the pin's M2 bar. In the new
+session the worker east edge lies at the same x. The segment's end at
+(211.470, 91.215) is inside that worker's box and on the pin, so the worker
+takes the pin as one of the net's pins, and the pin's access points, the
+stored one 3 nm east of the edge among them, all lie outside the box. That is
+the check described above, met exactly, and it explains why the probes of
+the finished layout did not show it: those looked at the database after the
+next session had cleared and rerouted the net. The error therefore needs a
+wire of the pin's own net that ends on the pin shape at a worker edge, with
+every access point beyond that edge. The SDFHx1 scan-enable pin makes this
+likely, because its M2 bar is a pin shape on a routing layer that crosses
+cell boundaries and reaches past its access points.
+
+The recovery clears every signal net within 0.3 um of the pin, the pin's own
+net among them, and after that the pin's net is routed from its access
+points again. A second probe on the same database cleared the wire of the
+pin's own net alone (``net16881``, the scan enable of 46 flip-flops) and
+routed as the session does, on 4 threads: it passed the worker without the
+error and ended with no marker after six iterations (326, 26, 14, 1, 1 and 0
+markers, 18 minutes). Clearing that one net would therefore do in place of
+the 38, with fewer nets moved. The flow was not changed in this release,
+because any change to the post-route stage changes the signed-off base; the
+recovery that it keeps is correct, only wider than it needs to be.
+

@@ -23,11 +23,11 @@ panaro_l1d_eco,core_area_um2,59210.4
 panaro_l1d_eco,die_area_um2,61265.9
 panaro_l1d_eco,excepted_endpoints,164
 panaro_l1d_eco,exceptions,10
-panaro_l1d_eco,hold_slack_ns,0.004698
+panaro_l1d_eco,hold_slack_ns,0.005321
 panaro_l1d_eco,max_delays_ns,1
 panaro_l1d_eco,period_ns,1.111
-panaro_l1d_eco,power_mw,108.673
-panaro_l1d_eco,setup_slack_ns,0.007685
-panaro_l1d_eco,synth_cells,33299
+panaro_l1d_eco,power_mw,108.253
+panaro_l1d_eco,setup_slack_ns,0.007682
+panaro_l1d_eco,synth_cells,33193
 panaro_l1d_eco,timed_endpoints,39096
-panaro_l1d_eco,wire_length_um,778936
+panaro_l1d_eco,wire_length_um,778896

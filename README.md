@@ -11,7 +11,7 @@ spare cells in 79 islands (108.8 um2, 1.6% of the cell area).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of the base revision of run `release_1_1` (commit 1ae74e2),
+*Routed layout of the base revision of run `release_1_1b` (commit 8b3b87d),
 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
 and south edges, tag banks in a column and the page-number macro at the east
 end of the center band, registers green, other cells grey, spare islands
@@ -21,61 +21,43 @@ center.*
 
 ## Status
 
-Release 1.1 is commit 1ae74e2 ([doc/release_1.1.rst](doc/release_1.1.rst)).
-Its figures come from run `release_1_1`: `make signoff
+Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst)).
+Its figures come from run `release_1_1b`: `make signoff
 SIGNOFF_ARGS=--record` at that commit from a clean checkout with an empty
 `build/`, the flow on 8 threads, then `make handoff` in the same checkout
-([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff` ran every
-step and ended with one failed, the latency comparison (below). The commits
-after 1ae74e2 change documents, run records, report excerpts, the layout
-picture and the hand-off constraints check (below), nothing that builds the
-layout.
+([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make signoff` ran every
+step and every step passed. The commits after 8b3b87d change documents, run
+records, report excerpts and the layout picture, nothing that builds the
+layout. An earlier release check at commit 1ae74e2 (run `release_1_1`)
+failed the latency comparison of the ECO revision, whose fix is the only
+change of 8b3b87d that builds anything ([runs/eco_fill_wait.rst](runs/eco_fill_wait.rst)).
 Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 - `signoff/panaro_l1d.toml` (base): SIGNOFF PASS, 28 groups passing.
-- `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among them) and `goals` with them: no cell added, moved, removed or resized, 20 spare cells connected, 41 nets routed again.
-- The project's checks on the base: the clock script (insertion 315.6 ps
-  at SS against 350 ps), the hold loop, the scan shift of all 16 chains
-  and the four-state reset check of the final netlist (and the RTL), and
-  the floorplan check with the spare islands: all pass. On the ECO revision the same checks pass (insertion 315.6 ps, hold loop +268.9 ps), and the latency comparison fails, below.
+- `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among them) and `goals` with them: no cell added, moved, removed or resized, 21 spare cells connected, 44 nets routed again.
+- The project's checks on each revision: the clock script (insertion
+  315.6 ps at SS against 350 ps), the hold loop, the scan shift of all 16
+  chains and the four-state reset check of the final netlist (and the RTL),
+  the floorplan check with the spare islands (base), and the latency
+  comparison of the two revisions (`make latency`): all pass.
 - `make handoff` in the same checkout wrote the views of both revisions,
-  and the view checks passed on each (Liberty insertion of `clk` 290.5 ps
-  at SS and 219.2 ps at FF in the base, 290.6 and 219.2 ps in the ECO
-  revision). The check of the stand-alone constraints passed on the base
-  (sign-off slack within 0.04 ps) and stopped on the ECO revision before
-  comparing: it looked for the only routed database among the sign-off
-  report's inputs, and the ECO report also names the base's, as the
-  reference of its frozen checks. The check now takes the layout that the
-  revision's sign-off configuration names (commit after 1ae74e2); run again
-  on the same views and reports, it passed on both revisions (ECO within
-  0.15 ps), and it failed when given the base's database against the ECO
-  report.
-- signoff/pending holds one row, `latency`: the port latencies of the ECO
-  revision, below.
+  and the view check and the check of the stand-alone constraints passed on
+  each.
+- signoff/pending is empty.
 
 Open:
 
-- Port latencies of the ECO revision (`make latency`, on the RTL of both
-  revisions): every outcome but three counts the same in both. A load
-  whose chunk comes in a fill's first beat, and a load or a store to a
-  chunk that a fill in progress has already written, take 37, 39 and 39
-  cycles in the ECO revision, against a limit of 34 that follows from what
-  the ECO specifies (held until the fill's last beat), and the fill's last
-  beat comes two or three cycles later than in the base. The cause is in
-  `eco/rtl.patch`, which keeps the base's exit from the fill wait; the patch
-  is part of the ECO's definition and is kept as it is, so the miss stands
-  (interface specification, section Latencies).
-- The router's access error (DRT-1231) on a routed layout in a new session:
-  met once more in the base's post-route stage of this run, on an SDFHx1
-  scan-enable pin, and recovered by clearing the 38 nets beside the pin. The
-  router's source shows the check that raises it (a pin that its net's
-  wiring touches inside a route worker must have an access point inside
-  that worker). The pin of release 1.0's ECO route has what that check needs
-  to fail (its net touches it 0.86 um from its access point), this run's
-  failing pin does not, and no probe has shown a worker edge between the
-  two, so the cause is narrowed, not proved
-  ([runs/route_sessions.rst](runs/route_sessions.rst)).
-  The metal-only ECO route did not meet it and routed only its 41 nets.
+- The router's access error (DRT-1231) on a routed layout in a new session
+  was met once more in the base's post-route stage of this run, on an SDFHx1
+  scan-enable pin, and the next session recovered by clearing the 38 nets
+  beside the pin. Its cause is now shown on that route's own input: a wire
+  of the pin's net ends on the pin's M2 bar exactly on a route worker's edge,
+  3 nm short of the pin's access point, which lies outside that worker
+  ([runs/route_sessions.rst](runs/route_sessions.rst)). Clearing the pin's
+  own net alone also routed clean in a probe, so the flow's recovery clears
+  more nets than it needs; it was left as it is, since a change to the
+  post-route stage changes the signed-off base. The metal-only ECO route did
+  not meet the error.
 - The worst setup path is still launched later than it is captured: the
   response registers now take delay buffers until they arrive no earlier
   than the latest `way_hit` leaf at the tree stage, and the skew against
@@ -85,7 +67,7 @@ Open:
   estimate can't foresee a whole new route (36.4 ps too well in this run);
   the later rounds, which route only their nets, came within 1.4 ps.
 
-Figures rest on run `release_1_1` (commit 1ae74e2). Every figure with an
+Figures rest on run `release_1_1b` (commit 8b3b87d). Every figure with an
 SRAM on its path, the clock figures at the SRAM pins, the drop and the
 power rest on the SRAMs' typical-only views and are estimates.
 
@@ -95,21 +77,21 @@ power rest on the SRAMs' typical-only views and are estimates.
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
 | Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +7.7 ps func, +663.6 ps shift (met) | +7.7 ps func, +663.6 ps shift (met) | sign-off slack |
-| Hold at FF | WNS >= 0 | +4.9 ps, both modes (met) | +4.7 ps, both modes (met) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps | +268.9 ps | hold-loop script |
+| Hold at FF | WNS >= 0 | +4.9 ps, both modes (met) | +5.3 ps, both modes (met) | sign-off slack |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps | +269.3 ps | hold-loop script |
 | Clock insertion delay | at most 350 ps | 315.6 ps at SS, 235.0 ps at FF (met) | 315.6 ps at SS, 235.0 ps at FF (met) | clock script |
 | Clock skew, all sinks | at most 80 ps | 58.9 ps at SS, 50.6 ps at FF (met) | 58.9 ps at SS, 50.6 ps at FF (met) | clock script |
 | Clock slew at TT | at most 60 ps | sign-off clocks pass; 49.3 ps worst | sign-off clocks pass; 49.3 ps worst | sign-off clocks |
 | SLVT share of cells | at most 28% | 9.6% | 9.6% | clock script |
 | Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree and every base layer, V7 to M9 among them (0 changes) | floorplan check; ECO sign-off `frozen` |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 41 nets routed again, no other net moved, 0 markers after the first session (met) | flow logs, sign-off routing |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 44 nets routed again and 1 other moved by the router, 0 markers after the first session (met) | flow logs, sign-off routing |
 | DRC | no marker beyond a stock block's | pass | pass | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Static IR drop | at most 2% per rail | 1.21% VDD, 0.96% VSS (met, estimate) | 1.21% VDD, 0.96% VSS (met, estimate) | sign-off ir |
-| ECO size | at most 200 cells added, 400 moved |  | 0 added, 0 moved, 20 spare cells connected (met) | sign-off frozen and goals |
+| ECO size | at most 200 cells added, 400 moved |  | 0 added, 0 moved, 21 spare cells connected (met) | sign-off frozen and goals |
 | ECO equivalence | proved |  | pass, final netlist against the patched synthesis | ECO sign-off equiv |
-| Port latencies | as the base, but for the hold the ECO specifies | per outcome, `make latency` | **not met**: 3 of 16 outcomes over the limit that the ECO allows (37, 39, 39 cycles against 34) and the fill's last beat 2 to 3 cycles later; the rest the same | latency comparison |
-| Power | none set | 108.36 mW at TT (estimate) | 108.67 mW at TT (estimate) | sign-off power, workload activity |
+| Port latencies | as the base, but for the hold the ECO specifies | per outcome, `make latency` | met: 13 of 16 outcomes the same, the 3 that the ECO holds within its limit (31, 34, 34 cycles against 34), last beats no later | latency comparison |
+| Power | none set | 108.36 mW at TT (estimate) | 108.25 mW at TT (estimate) | sign-off power, workload activity |
 | Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met) | sign-off electrical |
 | Scan chains | 16, flushed | 16 chains, 8,142 flip-flops (33 spare), shift passes | 16 chains, 8,142 flip-flops, shift passes | scan shift of the final netlist |
 | Cell area | none set | 6,764.7 um2, 43,286 cells, of which 981 spare cells of 108.8 um2 | 6,764.7 um2, the same cells | sign-off size; floorplan check |
@@ -121,9 +103,9 @@ over the RTL (`scripts/mutant_equiv/prove.sh`): a DTLB write guard (mutant
 1), the DTLB's shootdown guard of a refill (92) and an L2-port term (95). In
 the ECO revision the store-stream mutant of the fill state (107) survives
 too, because there no store meets a beat write outside a hold. In the ECO
-revision a held miss may read again before the last beat and be held again,
-so fills under a miss take a few cycles longer (the latency miss above), and
-the spare flip-flop that holds the fill-active flag at P3 has no reset. The
+revision the spare flip-flop that holds the fill-active flag at P3 has no
+reset, and the base's compare of the beat count with the held chunk stays
+in place without a load. The
 ECO uses one new flip-flop, not the two of the requirements' estimate, since
 the second would duplicate an existing register. The clock slew at TT meets
 its limit on the routed layout only after the post-route stage splits the
@@ -139,16 +121,17 @@ was worked at its cause:
 
 | Class | Change | Result |
 | --- | --- | --- |
-| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +7.7 ps at sign-off (`release_1_1`) |
-| Hold at FF | chains restitched by clock arrival after the tree, hold repaired without reaching a cap | +4.9 ps at sign-off (`release_1_1`) |
+| Setup at SS | layer capacitance fitted to extraction, global-route repair to a 45 ps margin, way select cells moved out of the pin channels, timing repair on the routed database as its own stage | +7.7 ps at sign-off (`release_1_1b`) |
+| Hold at FF | chains restitched by clock arrival after the tree, hold repaired without reaching a cap | +4.9 ps at sign-off (`release_1_1b`) |
 | Scan enable | `scan_en` free in the flow's constraints under a 5 ns bound, buffered by the placer | no pin over the limits at sign-off |
 | Clock tree | trunk and taps by script, trees behind the large gates built by location with leaves split by radius only where needed, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks and the clock script pass |
-| Static IR drop | grid redesigned over the tag column and at the bumps | 1.21% VDD, 0.96% VSS (estimate, `release_1_1`) |
+| Static IR drop | grid redesigned over the tag column and at the bumps | 1.21% VDD, 0.96% VSS (estimate, `release_1_1b`) |
 | RTL check | synthesis without state recoding | sign-off rtl passes |
 | Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
 | Slew at every corner | 10% margin at global route, slew repair after routing, buffers for the loads that extraction reads over the limit, taps and select cells out of the channel mouths | no pin over the limit at sign-off |
 | ECO route | new flip-flop on its leaf's scan enable; each detailed route in an OpenROAD session of its own, after the router kept stale state in the session that stopped on DRT-1231 | 0 markers in the second session (`eco_session`) |
-| Metal-only ECO | 79 spare islands placed by script before global placement, inputs tied, flip-flops on the nearest ungated leaf and in the chains; the ECO script maps the change onto the nearest unused spares and routes only its nets, each post-route and ECO route in a session of its own | 20 spares, 41 nets, no other net routed again, base layers frozen (`release_1_1`) |
+| Metal-only ECO | 79 spare islands placed by script before global placement, inputs tied, flip-flops on the nearest ungated leaf and in the chains; the ECO script maps the change onto the nearest unused spares and routes only its nets, each post-route and ECO route in a session of its own | 21 spares, 44 nets, base layers frozen (`release_1_1b`) |
+| Port latencies of the ECO | the held access leaves the fill wait only when the fill ends; a spare inverter on its island's tie drives the base's wait gate so that `fill_active` alone ends the wait (`eco_fill_wait`) | every outcome within what the ECO allows (`release_1_1b`) |
 | Clock insertion with the islands | the buffer that the tree builder moves to its root taken out, SRAM clock buffers on a sibling of the branch driver, far leaves on branches of their own (`clock_insertion`) | 315.6 ps at SS against 360.4 ps in `spare_islands` |
 | Skew against the way select | response leaves delayed until no earlier than the latest way_hit leaf | 33.6 ps against the worst path, from 66 ps in release 1.0 |
 
