@@ -1,6 +1,5 @@
 # Panaro-L1D
 
-SIGNOFF_CONFIG = signoff/panaro_l1d.toml
 SIGNOFF_THREADS ?= 6
 
 .DEFAULT_GOAL := test
@@ -19,12 +18,12 @@ include scripts/checks.mk
 test:
 	bash .ci/test
 
-# Bench, coverage and mutants on the RTL
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
+# Bench, coverage and mutants on the RTL, at the period of SPEED_GRADE
+bench: $(if $(GRADE_SUFFIX),grade-design)
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench$(GRADE_SUFFIX)
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
+	signoff run signoff/$(LEVEL).toml --only coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
 
 docs:
 	mkdir -p build/doc

@@ -13,7 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # where the tester takes 5 ns of the 10 ns period. Timed against the 1.111 ns
 # core period instead, the tree to 8,262 pins across the die missed setup by
 # 104 ps and drew repair away from the functional paths. The bound counts from
-# the 556 ps input delay above, so the tree gets less than its 5 ns in shift.
+# the input delay of half the core period above, so the tree gets less than
+# its 5 ns in shift.
 # In the functional mode scan_en is tied at 0, so no functional path starts
 # at it. Its hold check is the same in both modes and stays as it is.
 set_max_delay 5000 -from [get_ports scan_en]

@@ -1,6 +1,6 @@
 # ECO revision targets
 
-ECO_WORK = $(FLOW_PROJECT)/build/eco
+ECO_WORK = $(FLOW_PROJECT)/build/eco$(GRADE_SUFFIX)
 ECO_PATCHES = $(sort $(wildcard $(FLOW_PROJECT)/eco/*.patch))
 ECO_FLOW = $(ECO_WORK)/flow
 ECO_THREADS ?= 3
@@ -19,18 +19,19 @@ eco-sources:
 	done
 	@if find $(ECO_WORK) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco-sources: patch left rejects"; exit 1; fi
 	@# Point the design's sources at the copy, since signoff reads every path from the project's root
-	jq --arg dir build/eco/ '(.files, .inc, .bench.files, .bench.inc, .bench.data) |= map($$dir + .) | .model |= $$dir + .' \
+	jq --arg dir build/eco$(GRADE_SUFFIX)/ --argjson period $(GRADE_PERIOD_NS) \
+	  '(.files, .inc, .bench.files, .bench.inc, .bench.data) |= map($$dir + .) | .model |= $$dir + . | $(GRADE_CLOCK_JQ)' \
 	  $(ECO_WORK)/design.json > $(ECO_WORK)/design.json.tmp
 	mv $(ECO_WORK)/design.json.tmp $(ECO_WORK)/design.json
 
 # Run the bench on the patched RTL
 eco-bench: eco-sources
-	cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d_eco.toml --only lock,design,bench -j 2 --out build/so_eco_bench
+	cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench -j 2 --out build/so_eco_bench$(GRADE_SUFFIX)
 
 # Synthesize the patched RTL with the flow's synthesis settings
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_FLOW) \
+	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
 	  NUM_CORES=$(ECO_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" RTL_DIR=$(ECO_WORK)/rtl \
 	  do-yosys-canonicalize do-yosys
 	test -s $(ECO_RESULTS)/1_2_yosys.v
@@ -39,7 +40,7 @@ eco-synth: eco-sources
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_FLOW) \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
   NUM_CORES=$(ECO_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 .PHONY: eco-route eco-finish eco-signoff eco-hold-loop eco-scan-shift eco-nets
@@ -76,9 +77,9 @@ eco-finish: eco-route
 	  $(ECO_ORFS) do-finish do-gds)
 
 # Sign off the ECO revision, and run the project's checks on it
-ECO_SIGNOFF_OUT ?= build/so_eco
+ECO_SIGNOFF_OUT ?= build/so_eco$(GRADE_SUFFIX)
 eco-signoff: eco-synth eco-finish
-	cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d_eco.toml -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)
+	cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL)_eco.toml -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)
 
 # Nets whose wires the ECO changed, with their layers and lengths
 eco-nets:
@@ -93,4 +94,4 @@ eco-hold-loop:
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl
 
 eco-scan-shift:
-	cd $(FLOW_PROJECT) && python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --work build/checks/scan_shift_eco
+	cd $(FLOW_PROJECT) && python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --work build/checks$(GRADE_SUFFIX)/scan_shift_eco

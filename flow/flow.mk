@@ -3,8 +3,29 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
-FLOW_THREADS ?= 8
+
+# Speed grade: 900mhz, or 1ghz with its settings in config_1ghz.mk. A grade
+# other than 900mhz builds in a folder of its own and signs off as its own level.
+SPEED_GRADE ?= 900mhz
+export SPEED_GRADE
+ifeq ($(filter 900mhz 1ghz,$(SPEED_GRADE)),)
+$(error unknown speed grade '$(SPEED_GRADE)')
+endif
+GRADE_SUFFIX = $(if $(filter 900mhz,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+FLOW_CONFIG = $(FLOW_DIR)/config$(GRADE_SUFFIX).mk
+FLOW_CONFIG_FILES = $(FLOW_DIR)/config.mk $(if $(GRADE_SUFFIX),$(FLOW_CONFIG))
+LEVEL = panaro_l1d$(GRADE_SUFFIX)
+
+GRADE_PERIOD_NS = $(if $(GRADE_SUFFIX),1.0,1.111)
+GRADE_CLOCK_JQ = .clocks |= map(if .port == "clk" then .period_ns = $$period | .target_ns = $$period else . end)
+
+# Threads of each grade, pinned so that the runs repeat and the two grades
+# fit the machine's 15 cores side by side
+GRADE_THREADS_900mhz = 8
+GRADE_THREADS_1ghz = 7
+
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow$(GRADE_SUFFIX)
+FLOW_THREADS ?= $(GRADE_THREADS_$(SPEED_GRADE))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/panaro_l1d/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
@@ -12,7 +33,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 CHECK_THREADS ?= 2
 OPENROAD_BATCH = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -35,7 +56,8 @@ ROUTE_REPAIR_SETTINGS = Post-route repair
 FINISH_INPUTS = $(FLOW_DIR)/final_rc.tcl
 FINISH_SETTINGS = Finishing
 
-# Section headings of config.mk. A comment line inside a section does not end it.
+# Section headings of config.mk and of a grade's settings. A comment line
+# inside a section does not end it.
 FLOW_SECTIONS = Synthesis|Timing corners|Floorplan|Macro placement|Power grid|Pins|Placement|Clock tree|Routing|Finishing|Post-route repair
 
 # Run a stage when the hash of its inputs, its settings and the stamp of the
@@ -43,7 +65,7 @@ FLOW_SECTIONS = Synthesis|Timing corners|Floorplan|Macro placement|Power grid|Pi
 # $(1) stage, $(2) input files, $(3) config.mk sections, $(4) result, $(5) command
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { cat $(2); awk '/^# ($(FLOW_SECTIONS))$$/{keep = ($$0 ~ /^# ($(3))$$/)} keep' $(FLOW_DIR)/config.mk; } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { cat $(2); awk '/^# ($(FLOW_SECTIONS))$$/{keep = ($$0 ~ /^# ($(3))$$/)} keep' $(FLOW_CONFIG_FILES); } | sha256sum | cut -c1-16 ); \
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(4) ]; then \
 	  echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
 	else \
@@ -53,9 +75,14 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
-  check-floorplan-routed check-floorplan-spare-bad layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
+.PHONY: signoff-level grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
+  check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
   placed-timing layout-image flow-checks-bad
+
+# The design as a grade's sign-off reads it: the same sources at its period
+grade-design:
+	@mkdir -p $(FLOW_WORK)
+	jq --argjson period $(GRADE_PERIOD_NS) '$(GRADE_CLOCK_JQ)' $(FLOW_PROJECT)/design.json > $(FLOW_WORK)/design.json
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(FLOW_RESULTS)/1_synth.odb,\
@@ -97,7 +124,7 @@ finish: route-repair
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
 # Show the check failing on settings that allow signals on M8
@@ -116,7 +143,7 @@ check-floorplan-spare-bad: place
 	@echo "check_floorplan on a placement with spare_40_nand2_0/A off its tie cell, which must fail"
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/spare_untied.odb \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/tests/cases/spare_untie.tcl
-	@if CHECK_ODB=$(FLOW_WORK)/spare_untied.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	@if CHECK_ODB=$(FLOW_WORK)/spare_untied.odb CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/check_spare_bad.log 2>&1; then \
 	  cat $(FLOW_WORK)/check_spare_bad.log; echo "check_floorplan passed a bad input"; exit 1; \
 	fi
@@ -124,6 +151,20 @@ check-floorplan-spare-bad: place
 	@grep -q "^FAIL  spare_islands .*spare_40_nand2_0/A not tied" $(FLOW_WORK)/check_spare_bad.log || \
 	  { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan found the untied spare input, as it must"
+
+# Show the macro comparison failing on a placement with one data macro moved
+check-floorplan-macro-bad: place
+	@echo "check_floorplan against this placement, on a copy with u_data_way[3] moved 0.27 um, which must fail"
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/macro_shifted.odb \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/tests/cases/macro_shift.tcl
+	@if CHECK_ODB=$(FLOW_WORK)/macro_shifted.odb REFERENCE_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/check_macro_bad.log 2>&1; then \
+	  cat $(FLOW_WORK)/check_macro_bad.log; echo "check_floorplan passed a bad input"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(FLOW_WORK)/check_macro_bad.log
+	@grep "^FAIL  macros_as_reference" $(FLOW_WORK)/check_macro_bad.log | grep -qF 'u_data_way\[3\]' || \
+	  { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan found the moved macro, as it must"
 
 # Placed timing at SS and the hold loop on its own
 placed-timing: place
@@ -135,13 +176,13 @@ hold-loop: place
 # Continuous integration: synthesis through detailed placement, then the checks
 # four at a time, each on two threads
 ci-place: place
-	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad check-floorplan-spare-bad hold-loop
+	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad check-floorplan-spare-bad check-floorplan-macro-bad hold-loop
 
 flow-checks: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_placed.tcl
 
-early-signoff: place
-	cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d.toml --early $(FLOW_RESULTS)/3_place.odb
+early-signoff: place $(if $(GRADE_SUFFIX),grade-design)
+	cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL).toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early$(GRADE_SUFFIX)
 
 # Placement picture for the documents
 layout-image: place
@@ -162,7 +203,7 @@ layout-picture: finish
 	python3 $(FLOW_PROJECT)/scripts/layout_picture.py $(FLOW_WORK)/layout_dump.txt $(FLOW_PROJECT)/doc/images/panaro_l1d_layout.png
 
 # Drop map of a sign-off run's IR reports
-DROP_MAP_IR ?= $(FLOW_PROJECT)/build/signoff/full/ir
+DROP_MAP_IR ?= $(FLOW_PROJECT)/$(SIGNOFF_OUT)/ir
 drop-map:
 	$(or $(PYTHON_EXE),python3) $(FLOW_PROJECT)/scripts/drop_map.py $(FLOW_PROJECT)/doc/images/panaro_l1d_drop_grid.png \
 	  $(DROP_MAP_IR)/VDD.voltage.csv $(DROP_MAP_IR)/VSS.voltage.csv
@@ -209,20 +250,47 @@ routed-timing: finish
 hold-loop-routed: finish
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl
 
+# A grade other than 900mhz keeps the 900 MHz base's macros, so its check
+# compares them with that layout
+REFERENCE_ODB = $(FLOW_PROJECT)/build/flow/results/asap7/panaro_l1d/base/6_final.odb
 check-floorplan-routed: finish
-	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=$(FLOW_DIR)/config.mk $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG="$(FLOW_CONFIG_FILES)" $(if $(GRADE_SUFFIX),REFERENCE_ODB=$(REFERENCE_ODB)) \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
-# Full rebuild to GDS of both revisions, sign-off and the project's own checks
-# on each. Every step runs,
-# each failure leaves a file in SIGNOFF_FAILED, and the target fails at the end.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# main figures.
-SIGNOFF_OUT ?= build/signoff/full
+# Full rebuild to GDS of both grades side by side, then sign-off of both
+# revisions of each grade and the project's own checks on each. Every step
+# runs, each failure leaves a file in a grade's SIGNOFF_FAILED, and the target
+# fails at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# change that moves the main figures.
+GRADES = 900mhz 1ghz
+SIGNOFF_OUT ?= build/signoff/full$(GRADE_SUFFIX)
 SIGNOFF_FAILED = $(FLOW_WORK)/signoff_failed
+SIGNOFF_FAILED_ALL = $(FLOW_PROJECT)/build/signoff_failed
 PROJECT_MAKE = $(MAKE) --no-print-directory -C $(FLOW_PROJECT)
-signoff: finish
+signoff:
+	@rm -rf $(SIGNOFF_FAILED_ALL) && mkdir -p $(SIGNOFF_FAILED_ALL)
+	-$(PROJECT_MAKE) --output-sync=line -j 2 $(addprefix finish-,$(GRADES))
+	-$(PROJECT_MAKE) --output-sync=line -j 2 $(addprefix signoff-level-,$(GRADES))
+	-$(PROJECT_MAKE) latency || touch $(SIGNOFF_FAILED_ALL)/latency
+	@failed="$$(ls $(SIGNOFF_FAILED_ALL))"; \
+	  for grade in $(GRADES); do \
+	    folder=$(FLOW_PROJECT)/build/flow$$(test $$grade = 900mhz || echo _$$grade)/signoff_failed; \
+	    if [ -d $$folder ]; then failed="$$failed $$(ls $$folder | sed "s/^/$$grade:/")"; else failed="$$failed $$grade:not-run"; fi; \
+	  done; \
+	  failed=$$(echo $$failed); if [ -n "$$failed" ]; then echo "Sign-off steps failed: $$failed"; exit 1; fi
+	@echo "Every sign-off step passed"
+
+finish-%:
+	$(PROJECT_MAKE) SPEED_GRADE=$* finish
+
+signoff-level-%:
+	$(PROJECT_MAKE) SPEED_GRADE=$* signoff-level
+
+# Sign-off of one grade's two revisions on its finished base
+signoff-level: $(if $(GRADE_SUFFIX),grade-design)
 	@rm -rf $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_FAILED)
-	-cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff
+	@test -s $(FLOW_RESULTS)/6_final.gds || { touch $(SIGNOFF_FAILED)/finish; echo "$(LEVEL): no finished layout"; exit 1; }
+	-cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff
 	-$(PROJECT_MAKE) xcheck || touch $(SIGNOFF_FAILED)/xcheck
 	-$(PROJECT_MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || touch $(SIGNOFF_FAILED)/xcheck-netlist
 	-$(PROJECT_MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || touch $(SIGNOFF_FAILED)/scan-shift
@@ -231,14 +299,13 @@ signoff: finish
 	-$(PROJECT_MAKE) check-floorplan-routed || touch $(SIGNOFF_FAILED)/check-floorplan-routed
 	-$(PROJECT_MAKE) eco-finish || touch $(SIGNOFF_FAILED)/eco-finish
 	-$(PROJECT_MAKE) eco-synth || touch $(SIGNOFF_FAILED)/eco-synth
-	-cd $(FLOW_PROJECT) && signoff run signoff/panaro_l1d_eco.toml -j 8 --out $(SIGNOFF_OUT)_eco $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff-eco
+	-cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL)_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)_eco $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff-eco
 	-$(PROJECT_MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || touch $(SIGNOFF_FAILED)/xcheck-netlist-eco
 	-$(PROJECT_MAKE) eco-scan-shift || touch $(SIGNOFF_FAILED)/scan-shift-eco
 	-$(PROJECT_MAKE) check-clock FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || touch $(SIGNOFF_FAILED)/check-clock-eco
 	-$(PROJECT_MAKE) eco-hold-loop || touch $(SIGNOFF_FAILED)/hold-loop-eco
-	-$(PROJECT_MAKE) latency || touch $(SIGNOFF_FAILED)/latency
-	@failed="$$(ls $(SIGNOFF_FAILED))"; if [ -n "$$failed" ]; then echo "Sign-off steps failed:" $$failed; exit 1; fi
-	@echo "Every sign-off step passed"
+	@failed="$$(ls $(SIGNOFF_FAILED))"; if [ -n "$$failed" ]; then echo "$(LEVEL): sign-off steps failed:" $$failed; exit 1; fi
+	@echo "$(LEVEL): every sign-off step passed"
 
 # Bump feed points for the drop analysis, from the power grid of the fixed
 # outline. The file is committed, so rerun this after a change to the outline

@@ -6,12 +6,12 @@ endif
 
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/handoff.mk
 HANDOFF_REVISION ?= base
-HANDOFF_VIEWS = $(FLOW_PROJECT)/build/handoff/$(HANDOFF_REVISION)
+HANDOFF_VIEWS = $(FLOW_PROJECT)/build/handoff$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_VIEWS)/work
 HANDOFF_SCRIPTS = $(FLOW_PROJECT)/scripts/handoff
 HANDOFF_PYTHON ?= python3
 HANDOFF_RESULTS_base = $(FLOW_RESULTS)
-HANDOFF_RESULTS_eco = $(FLOW_PROJECT)/build/eco/flow/results/asap7/panaro_l1d/base
+HANDOFF_RESULTS_eco = $(FLOW_PROJECT)/build/eco$(GRADE_SUFFIX)/flow/results/asap7/panaro_l1d/base
 HANDOFF_RESULTS = $(HANDOFF_RESULTS_$(HANDOFF_REVISION))
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_NAMES = panaro_l1d.gds panaro_l1d.lef panaro_l1d_ss.lib panaro_l1d_ff.lib panaro_l1d.v panaro_l1d.spef \
@@ -24,8 +24,8 @@ HANDOFF_SIGNOFF_OUT = $(if $(filter /%,$(SIGNOFF_OUT)),,$(FLOW_PROJECT)/)$(SIGNO
 SIGNOFF_REPORT_base = $(HANDOFF_SIGNOFF_OUT)/report.json
 SIGNOFF_REPORT_eco = $(HANDOFF_SIGNOFF_OUT)_eco/report.json
 SIGNOFF_REPORT = $(SIGNOFF_REPORT_$(HANDOFF_REVISION))
-SIGNOFF_CONFIG_base = $(FLOW_PROJECT)/signoff/panaro_l1d.toml
-SIGNOFF_CONFIG_eco = $(FLOW_PROJECT)/signoff/panaro_l1d_eco.toml
+SIGNOFF_CONFIG_base = $(FLOW_PROJECT)/signoff/$(LEVEL).toml
+SIGNOFF_CONFIG_eco = $(FLOW_PROJECT)/signoff/$(LEVEL)_eco.toml
 
 # Run an OpenROAD session into a log, and show the log's end if it fails
 # $(1) label, $(2) log, $(3) environment and script
@@ -37,10 +37,16 @@ define handoff_session
 	echo "handoff: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: handoff handoff-views check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad
+.PHONY: handoff handoff-grade handoff-views check-handoff check-handoff-bad check-handoff-sdc check-handoff-sdc-bad
 
-# Views of both revisions from their routed databases, then the check of each
-handoff: finish
+# Views of both revisions of both grades, then the check of each
+handoff: $(addprefix handoff-,$(GRADES))
+
+handoff-%:
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) SPEED_GRADE=$* handoff-grade
+
+# Views of one grade's revisions from their routed databases
+handoff-grade: finish
 	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) eco-finish
 	$(HANDOFF_MAKE) -j 2 handoff-views HANDOFF_REVISION=base
 	$(HANDOFF_MAKE) check-handoff HANDOFF_REVISION=base

@@ -1,7 +1,10 @@
 # Floorplan and scan check
 
 foreach name {CHECK_ODB CHECK_CONFIG} {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "set $name to an existing file" }
+  if {![info exists ::env($name)]} { error "set $name" }
+  foreach path $::env($name) {
+    if {![file exists $path]} { error "$name names $path, which does not exist" }
+  }
 }
 puts "Reading $::env(CHECK_ODB) and $::env(CHECK_CONFIG)"
 read_db $::env(CHECK_ODB)
@@ -19,15 +22,17 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Read the flow settings
+# Read the flow settings, a later file's over an earlier one's
 set settings {}
-set stream [open $::env(CHECK_CONFIG)]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach path $::env(CHECK_CONFIG) {
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $stream
 }
-close $stream
 proc setting {key pattern} {
   global settings
   if {![dict exists $settings $key]} { error "setting $key is missing from $::env(CHECK_CONFIG)" }
@@ -128,6 +133,37 @@ foreach inst $macros {
 }
 verdict macro_placement [expr {[llength $macros] == 24 && $off_grid eq ""}] \
   "[llength $macros] macros fixed inside the core on the [um $grid] um grid[expr {$off_grid eq {} ? {} : ", not: $off_grid"}]"
+
+# Compare macro places and orientations with another grade's layout
+# The reference is read into a database of its own, so that the design's
+# block stays the one that every later check reads.
+if {[info exists ::env(REFERENCE_ODB)]} {
+  if {![file exists $::env(REFERENCE_ODB)]} { error "REFERENCE_ODB names $::env(REFERENCE_ODB), which does not exist" }
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $::env(REFERENCE_ODB)
+  set reference {}
+  foreach inst [[[$reference_db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set reference [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+  }
+  set moved {}
+  set matched 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set here [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $reference $name]} {
+      lappend moved "$name (not in the reference)"
+    } elseif {[dict get $reference $name] ne $here} {
+      lappend moved "$name ([dict get $reference $name] there, $here here)"
+    } else {
+      incr matched
+    }
+  }
+  verdict macros_as_reference [expr {$moved eq "" && $matched == [dict size $reference] && $matched > 0}] \
+    "$matched of [dict size $reference] macros of [file tail $::env(REFERENCE_ODB)] at the same place and orientation[expr {$moved eq {} ? {} : ", not: [join $moved {, }]"}]"
+  odb::dbDatabase_destroy $reference_db
+}
 
 proc check_row {name row left right} {
   set row [lsort -integer -index 0 $row]

@@ -2,8 +2,8 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_PYTHON ?= python3
-CHECKS_WORK = build/checks
-CHECKS_RESULTS = build/flow/results/asap7/panaro_l1d/base
+CHECKS_WORK = build/checks$(GRADE_SUFFIX)
+CHECKS_RESULTS = build/flow$(GRADE_SUFFIX)/results/asap7/panaro_l1d/base
 
 # The final netlist once routed, else the synthesized one
 XCHECK_NETLIST ?= $(firstword $(wildcard $(CHECKS_ROOT)/$(CHECKS_RESULTS)/6_final.v) $(CHECKS_ROOT)/$(CHECKS_RESULTS)/1_2_yosys.v)

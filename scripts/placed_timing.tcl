@@ -16,7 +16,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $project_dir/constraints/panaro_l1d_func.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[grt::have_routes]} {
+    puts "Estimating parasitics from the global route"
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 } else {
   read_sdc $project_dir/constraints/panaro_l1d_func.sdc
   estimate_parasitics -placement
@@ -42,3 +47,37 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -path_group clk -format full_clock_expanded
 report_checks -path_delay min -corner fast -format full_clock_expanded
+
+# Worst setup endpoint of each path group at SS
+# A group is named by its start or end points. A path counts in every group
+# whose points it has, so the groups overlap and the last row takes the rest.
+set sram_cells [get_cells -filter "ref_name =~ fakeram*" *]
+set data_tag_cells [get_cells -filter "ref_name == fakeram_256x128 || ref_name == fakeram7_64x28" *]
+set path_groups [list \
+  way_select    [list -from [get_cells u_tag_check.way_hit*] -to [get_cells core_rsp_data*]] \
+  sram_outputs  [list -from $sram_cells] \
+  hold_loop     [list -from [get_cells *way_hit_hold*] -to [get_pins -of_objects $data_tag_cells -filter "name =~ addr_in* || name == ce_in || name == we_in"]] \
+  sram_inputs   [list -to [get_pins -of_objects $sram_cells -filter "direction == input"]] \
+  core_inputs   [list -from [get_ports -filter "direction == input" core_*]] \
+  core_outputs  [list -to [get_ports -filter "direction == output" core_*]] \
+  l2_inputs     [list -from [get_ports -filter "direction == input" l2_*]] \
+  l2_outputs    [list -to [get_ports -filter "direction == output" l2_*]] \
+  tlb_inputs    [list -from [get_ports -filter "direction == input" tlb_*]] \
+  tlb_outputs   [list -to [get_ports -filter "direction == output" tlb_*]] \
+  store_merge   [list -to [get_cells u_store_merge.*]] \
+  page_walk     [list -to [get_cells u_pn_cache.*]] \
+  dtlb          [list -to [get_cells u_dtlb.*]] \
+  l2_port       [list -to [get_cells u_l2_port.*]] \
+  array_control [list -to [get_cells u_array_ctrl.*]] \
+  all           {}]
+puts [format "%-14s %10s  %s" group slack_ps "startpoint -> endpoint"]
+foreach {name selection} $path_groups {
+  if {[llength $selection] && [lsearch -exact [lmap item $selection {llength $item}] 0] >= 0} {
+    error "path group $name matches no object"
+  }
+  set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1 -corner slow]
+  if {[llength $paths] == 0} { error "no setup path in group $name" }
+  set path [lindex $paths 0]
+  puts [format "%-14s %10.1f  %s -> %s" $name [expr {[get_property $path slack] * 1.0}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}

@@ -12,8 +12,9 @@ LIMIT_PS = 1.0
 JUDGED = (("slow", 1, "setup at SS"), ("fast", 0, "hold at FF"))
 OTHERS = (("slow", 0, "hold at SS"), ("fast", 1, "setup at FF"))
 CALL = re.compile(r"\[\s*(?:::)?(at_mean_arrival|mean_clock_arrival)((?:\s+[^][\s]+)*)\s*\]")
+GRADE = re.compile(r"set speed_grade .*::env\(SPEED_GRADE\).*")
 SOURCE = re.compile(r"\s*source\s+(.*?)\s*")
-FORBIDDEN = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff")
+FORBIDDEN = re.compile(r"\bsource\b|::env|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff")
 PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 
@@ -122,6 +123,11 @@ def main():
                         "# arrives within 1 ps of the register nearest the mean arrival, late at SS and early",
                         "# at FF, on the routed layout.",
                         "set_propagated_clock [all_clocks]"]
+            continue
+        if GRADE.fullmatch(line):
+            grade = os.environ.get("SPEED_GRADE", "900mhz")
+            written += [f"# Grade of these views, fixed so that the file reads the same in any shell",
+                        f"set speed_grade {grade}"]
             continue
         while call := CALL.search(line):
             name, words = call.group(1), " ".join(call.group(2).split())
