@@ -125,6 +125,7 @@ finish: route-repair
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
+	  $(if $(GRADE_SUFFIX),REFERENCE_ODB=$(FLOW_PROJECT)/build/flow/results/asap7/panaro_l1d/base/3_place.odb) \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
 # Show the check failing on settings that allow signals on M8
