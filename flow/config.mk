@@ -189,6 +189,8 @@ export POST_ROUTE_SLOW_LOAD_BUFFER = BUFx4f_ASAP7_75t_R
 # 4,451 markers instead of 1,540, so the spread is off.
 export POST_ROUTE_SPREAD_MARGIN = 0
 export POST_ROUTE_SPREAD_PADDING = 2
+# Retries of a route that stops on a pin without access point (DRT-1231).
+# A pin's first retry clears its own net, a second the signal nets beside it.
 export POST_ROUTE_ACCESS_RETRIES = 3
 # Route sessions a round may take, each one detailed route
 export POST_ROUTE_SESSIONS = 8

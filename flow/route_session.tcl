@@ -7,9 +7,11 @@
 #
 # - no marker: the routed database is written to ROUTE_OUTPUT_ODB, after
 #   fill if ROUTE_FILL is 1;
-# - a pin without access point (DRT-1231): the pin is added to the pins file,
-#   whose pins have the signal nets within 0.3 um of them cleared in the
-#   next session;
+# - a pin without access point (DRT-1231): the pin is added to the pins file.
+#   The next session clears the wire of the pin's own net, and if the same
+#   pin fails again, a later session clears every signal net within 0.3 um
+#   of it. The sessions that end this way are bounded by
+#   POST_ROUTE_ACCESS_RETRIES;
 # - markers: the signal nets named in them are added to the nets file and
 #   cleared in the next session, up to ROUTE_MARKER_RETRIES (3 unless set)
 #   times; after that the next session routes every signal net again from
@@ -105,16 +107,35 @@ proc nets_near {box halo} {
 }
 
 # What the earlier sessions asked for
+# A pin without access point has only its own net cleared the first time,
+# because the router raises DRT-1231 where a wire of that net ends on the pin
+# shape at a route worker's edge with every access point beyond the edge. A
+# pin that fails again, or whose own net has no signal wire, has the signal
+# nets within 0.3 um of it cleared. The own nets are cleared first, so that
+# the wider clearing of another pin cannot take their wires beforehand.
 set pins [read_lines $pins_file]
-foreach pin $pins {
+set wider {}
+foreach pin [lsort -unique $pins] {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} { error "pin $pin without access point not found" }
+  set net [$iterm getNet]
+  if {[llength [lsearch -all -exact $pins $pin]] > 1 || $net eq "NULL" || [$net isSpecial] ||
+      [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    lappend wider $pin $iterm
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts "$label: $pin had no access point, own net cleared: [$net getName]"
+}
+foreach {pin iterm} $wider {
   set cleared {}
   foreach net [nets_near [$iterm getBBox] [expr {round(0.3 * [$block getDbUnitsPerMicron])}]] {
     odb::dbWire_destroy [$net getWire]
     lappend cleared [$net getName]
   }
-  puts "$label: $pin had no access point, wires of [llength $cleared] signal nets beside it cleared: $cleared"
+  set failures [llength [lsearch -all -exact $pins $pin]]
+  set reason [expr {$failures > 1 ? "no access point $failures times" : "no access point and no signal wire of its own"}]
+  puts "$label: $pin had $reason, [llength $cleared] signal nets beside it cleared: $cleared"
 }
 set full_route [file exists $full_file]
 if {$full_route} {
@@ -167,15 +188,20 @@ set log [utl::teeStringEnd]
 if {$failed} {
   set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {![string match "*DRT-1231*" $message$log] || [llength $found] == 0} { error $message }
-  set access_rounds [llength [lsearch -all $rounds access*]]
-  if {$access_rounds >= $::env(POST_ROUTE_ACCESS_RETRIES)} {
-    error "pins still without access point after $access_rounds routes that cleared the nets beside them"
-  }
   set new_pins {}
   foreach {line pin} $found { lappend new_pins $pin }
+  set new_pins [lsort -unique $new_pins]
+  set access_rounds [llength [lsearch -all $rounds access*]]
+  if {$access_rounds >= $::env(POST_ROUTE_ACCESS_RETRIES)} {
+    error "[join $new_pins {, }] still without access point after $access_rounds routes that cleared the nets at such pins"
+  }
   append_lines $pins_file $new_pins
   append_lines $rounds_file [list "access ([join $new_pins { }])"]
-  ask_retry "DRT-1231 on [join $new_pins {, }]"
+  set next {}
+  foreach pin $new_pins {
+    lappend next [expr {$pin in $pins ? "$pin again, nets beside it next" : "$pin, own net next"}]
+  }
+  ask_retry "DRT-1231 on [join $next {; }]"
 }
 
 set violations [drt::detailed_route_num_drvs]
