@@ -6,8 +6,9 @@ concrete cases through it and recomputing its budgets. Only faults that could
 be shown with a failing case were kept. Rows R1 to R14 come from the first
 check, and rows R15 to R20 from a second pass over the pipeline and reset
 rules, and rows R21 to R25 from the writing of the interface and from the
-protocol models. Every fix below is part of the plan and of the interface
-specification. A bench run is named by its plusargs, and a model check by its
+protocol models. Rows G1 to G8 come from a separate check of the plan's
+section on the 1 GHz grade, made against the requirements and the plan only.
+Every fix below is part of the plan and of the interface specification. A bench run is named by its plusargs, and a model check by its
 name in ``make model``.
 
 .. list-table::
@@ -260,3 +261,74 @@ name in ``make model``.
      - model check ``mc_held_read_stale``; the RTL discards every copy of
        the held access after the first that decides and reads again after
        its wait, which the bench's random runs exercise but no check isolates
+   * - G1
+     - The fill-order change joins the hold term from its own P3 registers.
+       That path had about +22 ps at 1.111 ns once the ECO's buffers were in,
+       so about -89 ps at 1.0 ns, and the spare cells that carry it are LVT,
+       whose threshold voltage the frozen base layers fix.
+     - serious
+     - The grade's spare cells are SLVT. The ECO's paths are judged by the
+       grade ECO's own sign-off, and the hold-loop script keeps its 100 ps
+       reserve from the way_hit copy.
+     - grade ECO sign-off and ``make eco-hold-loop SPEED_GRADE=1ghz``, not
+       yet run
+   * - G2
+     - Several failing register paths of the grade get no named fix, and five
+       of them end at clock gate enables, whose clock pins arrive 60 to
+       120 ps ahead of the registers because the large gates hang beside
+       their taps.
+     - serious
+     - The plan names the early gate clock as the common cause, and every
+       stage repairs at 1.0 ns. Capture leaves that work against a path are
+       delayed where their own paths can spare it.
+     - trial runs of the grade (runs table), grade sign-off
+   * - G3
+     - ``l2_wb_ready`` fails by 18.9 ps at 1.0 ns. It reaches the write-back
+       buffer's clock gates through three buffers, captured at a gate clock
+       pin about 80 ps ahead of the mean arrival.
+     - serious
+     - Input port buffers are held at their pins, so that the outside BUFx2
+       no longer drives the 130 um wire, and the repair sizes the rest.
+     - trial runs of the grade, sign-off ``slack`` and ``clocks``
+   * - G4
+     - Moving the way_hit leaves 30 ps earlier would be undone by the clock
+       plan's rule that delays every leaf more than 60 ps ahead of the
+       latest sink, and a 240 ps floor leaves 4.4 ps to the 80 ps skew
+       limit.
+     - serious
+     - No launch leaf is moved earlier. Capture leaves are delayed instead,
+       and only while they stay no later than the latest sink, so the balance
+       rule and the skew over all sinks are kept.
+     - the project's clock script on the grade
+   * - G5
+     - Moving launch leaves earlier cuts hold margin at FF on their short
+       paths, and hold buffers on the way_hit net would load the way select.
+     - minor
+     - Launch leaves stay. Delayed capture leaves get hold repair at both
+       corners after the tree, as the 900 MHz flow does.
+     - sign-off ``slack`` (hold at FF) of the grade
+   * - G6
+     - The grade section gave no spare-cell plan, and a lower density for
+       the way select would leave the hold logic denser than it.
+     - serious
+     - The grade places the same 79 islands from the same script, with the
+       hold-loop padding unchanged, and the lower-density region is held in
+       reserve. The ECO script and a ``[frozen]`` configuration run on the
+       grade's routed base.
+     - floorplan check ``spare_islands`` on the grade
+   * - G7
+     - The plan's clock arrivals mix figures with and without OCV, and the
+       ``tlb_`` inputs keep only +15.0 ps, less than one leaf's shift when a
+       buffer changes.
+     - minor
+     - Arrivals are quoted as the sign-off timing reports them, with 5% OCV.
+       The port registers stay on ordinary leaves and are held by the
+       sign-off window check.
+     - sign-off ``clocks`` and ``slack`` of the grade
+   * - G8
+     - The port budgets scaled from the exact 1,111.1 ps period would be
+       450, 549 and 450 ps, not 451, 550 and 451 ps.
+     - minor
+     - None needed. The limits scale from 1,111 ps and round up, which is
+       1 ps stricter. The plan says so.
+     - sign-off ``sdc``

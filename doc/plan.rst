@@ -642,6 +642,169 @@ Every output is driven from a flip-flop, and the request and channel inputs
 are registered near their edge, so each port path is one register and its
 wire.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second implementation of the block that drops into the
+place of the 900 MHz block. It keeps the frozen RTL and the ECO patch, the
+outline, the ports with their pin shapes and order, every macro at its place
+and the M8 and M9 supply mesh. Only the standard-cell implementation is done
+again: synthesis settings, placement, cell sizes and threshold voltages, the
+clock tree below the taps, repair, and routing on M1 to M7. ``clk`` runs at
+1.0 ns in ``func``, and each neighbor keeps the share of the cycle that the
+900 MHz grade gives it, scaled from 1,111 ps to 1,000 ps and rounded up to
+the picosecond.
+Every other target is that of the 900 MHz grade.
+
+The budgets are derived from the routed base of run ``release_1_1b`` at SS
+with 5% OCV. Timed at 1.0 ns with nothing changed, a path between registers
+loses 111 ps of slack and a port path 111 ps less the cut in its outside
+delay, and 639 endpoints fail, 267 of them by more than 50 ps (about
+-27.3 ns in all). Every figure with an SRAM on its path rests on the
+typical-only views and is an estimate.
+
+A path between registers has 867 ps after uncertainty, the 80 ps skew limit
+and clock OCV, less the setup of the capturing register. The hold loop has
+the following time:
+
+=======================================================  =====
+Term                                                     ps
+=======================================================  =====
+clock period                                             1,000
+setup uncertainty                                        -33
+macro address and enable setup (estimate)                -50
+clock skew limit                                         -80
+clock OCV, 5% late and 5% early on about 200 ps of tree  -20
+below the root
+Available                                                817
+=======================================================  =====
+
+Measured paths are set against the time that they have with their own clock
+arrivals. That is the period less the uncertainty, the setup and the lead of
+the launch clock over the capture clock, plus the pessimism removed on the
+shared tree. The measured delay, from the launching clock pin to the
+endpoint, is the same at both periods.
+
+===================================================  =========  ========  ======================
+Path, worst endpoint                                 Available  Measured  To be found
+===================================================  =========  ========  ======================
+way select, ``way_hit[15]`` to ``core_rsp_data[3]``  928 ps     1,031 ps  103 ps
+tag macro to ``way_hit[3]`` (estimate)               931 ps     694 ps    none, 237 ps spare
+tag macro to ``hold_pre`` (estimate)                 947 ps     880 ps    none, 67 ps spare
+data macro to its capture register (estimate)        934 ps     338 ps    none, 596 ps spare
+hold loop, ``way_hit_hold[15]`` to an address pin    867 ps     709 ps    none, 159 ps spare, of
+of ``u_data_way[7]`` (estimate)                                           which 100 ps are kept
+                                                                          for the ECO
+===================================================  =========  ========  ======================
+
+The way select path takes 62 ps in the ``way_hit`` register, 222 ps through
+the four buffers of its fanout, 189 ps in the five gates of the select term,
+239 ps on the select net and 319 ps in the load alignment. Its launch clock
+arrives at 279.2 ps and its capture clock at 245.6 ps, and 16.0 ps of the
+33.6 ps lost come back as pessimism. The select net is driven by one BUFx6f
+(``place12534``) with 84 loads in 16.5 by 20 um and 58.7 fF, 26.8 fF of it
+wire. Its far pins ramp at 214 ps, so the worst OA211x2 takes 124.7 ps after
+68.8 ps of wire, where the same cell takes 57 ps later on the path. An SRAM
+output takes 218 ps in the macro views and 239.8 ps with the 10% derate. The
+hold loop takes 75 ps in the ``way_hit_hold`` register, 420 ps in the hold
+decision and address select and 213 ps in the broadcast. The SRAM clock pins
+arrive at 256.7 to 282.1 ps and the ``way_hit_hold`` registers at 292.3 to
+296.5 ps (latest arrivals), and on the worst loop path the SRAM clock pin is
+reached 65.6 ps ahead of the launch clock.
+
+The ports are held to these budgets, counted as in section Port budgets:
+
+=========  =================  ================  ====================  ====================
+Prefix     Outside (in, out)  Inside (in, out)  Slack at 1.111 ns     Slack at 1.0 ns
+=========  =================  ================  ====================  ====================
+``core_``  401 ps, 451 ps     566 ps, 516 ps    +349.9 ps, +322.9 ps  +282.9 ps, +260.9 ps
+``l2_``    550 ps, 550 ps     417 ps, 417 ps    +32.1 ps, +108.5 ps   -18.9 ps, +57.5 ps
+``tlb_``   451 ps, 451 ps     516 ps, 516 ps    +77.0 ps, +268.4 ps   +15.0 ps, +206.4 ps
+``reg_``   5 ns, 5 ns         4.97 ns, 4.97 ns  +4.63 ns, +4.78 ns    the same
+``scan_``  500 ps, 500 ps     467 ps, 467 ps    +163.8 ps, +120.3 ps  +108.8 ps, +65.3 ps
+=========  =================  ================  ====================  ====================
+
+The ``scan_`` row is the functional mode. In ``shift`` the scan ports keep
+5 ns of the 10 ns clock. The failing ``l2_`` input is ``l2_wb_ready``, which
+reaches the clock gates of the write-back buffer through three buffers.
+
+These paths between registers fail as well:
+
+===========================================================  ========  =========
+Path, worst endpoint                                         1.111 ns  1.0 ns
+===========================================================  ========  =========
+load alignment, ``p3_size[1]`` to ``core_rsp_data[108]``     +17.1 ps  -93.9 ps
+page walk, ``pn_row_q[126]`` to ``bg_row[10]``               +24.8 ps  -86.2 ps
+PN lock set to the data macro address pins (estimate)        +35.2 ps  -75.8 ps
+PN lock set to the register-port counter gates               +21.6 ps  -89.4 ps
+PN lock set to the store write gate                          +69.1 ps  -41.9 ps
+``way_hit`` to the store data register                       +73.4 ps  -37.6 ps
+DTLB, ``held_vpn[34]`` to the clock gate of an entry         +30.6 ps  -80.4 ps
+``held_state[2]`` to ``p2_pointer[6]``                       +25.0 ps  -86.0 ps
+core reset, ``rst_q`` to the register-port counter gates     +10.9 ps  -100.1 ps
+core reset, ``rst_q`` to the tag macro data pins (estimate)  +42.3 ps  -68.7 ps
+``way_hit`` to the write-back buffer                         +79.9 ps  -31.1 ps
+===========================================================  ========  =========
+
+Fixes
+~~~~~
+
+Each fix is made at the cause that the reports show. The gains are
+estimates from the SS Liberty tables and the measured loads, and the grade's
+own runs confirm or correct them (see the runs table).
+
+#. Every stage from synthesis on runs at 1.0 ns, so that repair after the
+   tree, at global route and after routing sizes, buffers, clones and swaps
+   threshold voltages against the grade's own period. This is the fix that
+   reaches every failing path above. On the first trial the repair after the
+   tree took the worst path from -118.8 ps to 0 with 91 resized cells, 62 of
+   them threshold-voltage swaps.
+#. Clock gate enables are captured early. A large gate hangs beside its
+   tap, so its clock pin arrives 60 to 120 ps ahead of the registers, and a
+   path into its enable loses that lead. This is the common cause of the
+   failing enable paths of the DTLB, the store write and the write-back
+   buffer. The repair treats them like any other endpoint, and the gates
+   stay where the clock plan puts them.
+#. Input port buffers are held at their pins. Each input is driven from
+   outside by a BUFx2, and on the first trial the placer pulled the buffer of
+   ``l2_wb_ready`` 130 um inside, so that the BUFx2 drove the whole wire
+   (121 ps at SS). At its pin the port buffer drives that wire, and the
+   repair buffers it toward the loads.
+#. Capture leaves are delayed where they work against a path. A leaf that
+   captures a path within 40 ps of failing, and arrives ahead of that path's
+   launch leaf, gets one delay buffer (about 20 ps at SS), provided that the
+   paths that its registers launch keep that margin plus the buffer, and
+   that the leaf stays no later than the latest sink. The insertion delay and
+   the skew over all sinks therefore do not grow, and the balance rule of the
+   clock plan, which delays leaves more than 60 ps early, is kept. Launch
+   leaves are never moved earlier. The page walk of the first trial was
+   launched 57 ps after it was captured.
+#. The spare cells are SLVT. The grade places the same 79 islands from the
+   same script, with the same padding around the hold loop, but the
+   fill-order change adds its set compare on the loop at 1.0 ns, where the
+   loop keeps about 111 ps less than at 900 MHz. SLVT spares take about 0.63
+   times the delay of RVT cells, and their threshold voltage cannot change
+   once the base is frozen.
+
+Buffer trees and cloned drivers placed by their loads, and a placement
+region of lower density for the way select, are kept in reserve. They are
+used only if the routed grade still misses after repair, because each
+changes the placement of the whole center band.
+
+The grade may spend up to 20% of its cells on SLVT, about 8,700 cells
+against the 4,151 (9.6%) of release 1.1, and keeps 8 points of the 28% limit
+in reserve for repair. At 1.0 ns with nothing changed, 7,033 cells drive a
+failing path, 3,716 of them RVT, 1,532 LVT and 1,785 SLVT. In the TT Liberty
+views the leakage without a state condition of INVx1 is 51 pW in RVT, 503 pW
+in LVT and 5,104 pW in SLVT, that of NAND2x1 91, 853 and 8,539 pW, and that
+of DFFHQNx1 230, 2,223 and 22,540 pW. SLVT therefore leaks about ten times
+as much as LVT and about a hundred times as much as RVT. In run
+``release_1_1b`` the standard cells leaked 0.16 mW at TT, 0.12 mW of it in
+SLVT, and the macros 3.09 mW (estimate). An LVT cell at the release's
+average of 2.2 nW leaks about 20 nW more as SLVT, so 4,500 more SLVT cells
+add about 0.09 mW, while RVT cells moved to LVT add less than 0.01 mW. The
+block's 3.25 mW of leakage rises to about 3.35 mW (estimate).
+
 Modes and clocks
 ----------------
 
