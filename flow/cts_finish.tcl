@@ -270,6 +270,68 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "Clock balance: $delayed delay buffers on early leaves, $delayed_late of them on leaves of $::env(CLOCK_LATE_SINKS)"
+
+# Delay the capture leaves of the worst paths
+# A register path whose capture leaf arrives ahead of its launch leaf loses
+# that lead from its slack (57 ps on the page walk of the 1 GHz grade's
+# first tree). For CLOCK_CAPTURE_ROUNDS rounds, each leaf that captures a
+# path within CLOCK_CAPTURE_MARGIN ps of failing, earlier than the path's
+# launch leaf, gets one more delay buffer ahead of its registers, if the
+# paths that its registers launch keep that margin plus the buffer's delay
+# and the leaf stays no later than the latest sink, so that the insertion
+# delay and the skew over all sinks do not grow. Clock gates, SRAMs and
+# spare flip-flops are left as they are.
+set capture_rounds [expr {[info exists ::env(CLOCK_CAPTURE_ROUNDS)] ? $::env(CLOCK_CAPTURE_ROUNDS) : 0}]
+set capture_delayed 0
+proc leaf_of {cell} {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $pin] != 1} { return "" }
+  return [get_full_name [get_nets -of_objects $pin]]
+}
+for {set round 1} {$round <= $capture_rounds} {incr round} {
+  set leaves {}
+  dict for {net time} [clock_leaf_arrivals] { dict set leaves [get_full_name $net] $time }
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set margin $::env(CLOCK_CAPTURE_MARGIN)
+  set step $::env(CLOCK_CAPTURE_STEP)
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+    set capture [get_cells -of_objects [get_property $path endpoint]]
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $launch] != 1 || ![string match SDFH* [get_property $capture ref_name]]
+        || [string match spare_* [get_full_name $capture]]} continue
+    set capture_leaf [leaf_of $capture]
+    set launch_leaf [leaf_of $launch]
+    if {$capture_leaf eq "" || $launch_leaf eq "" || ![dict exists $leaves $capture_leaf] || ![dict exists $leaves $launch_leaf]} continue
+    set capture_time [dict get $leaves $capture_leaf]
+    if {$capture_time >= [dict get $leaves $launch_leaf] || $capture_time + $step > $latest} continue
+    dict set chosen $capture_leaf 1
+  }
+  unset -nocomplain path
+  # Judge every leaf before the first edit, because an edit frees the
+  # timer's paths that a later query would still hold
+  set delayable {}
+  foreach name [dict keys $chosen] {
+    set registers [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]]
+    if {[llength [lsearch -all -inline -not [lmap cell $registers {get_property $cell ref_name}] SDFH*]] > 0} continue
+    set slack 1e9
+    foreach path [find_timing_paths -from $registers -path_delay max -corner slow -group_path_count 1] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    if {$slack >= $margin + $step} { lappend delayable $name }
+  }
+  unset -nocomplain path
+  set count 0
+  foreach name $delayable {
+    insert_buffer -net [get_nets $name] -buffer_cell $delay_cell -buffer_name clk_capture_buf -net_name clk_capture
+    incr count
+  }
+  incr capture_delayed $count
+  puts "Capture leaves round $round: [dict size $chosen] leaves capture paths within $margin ps, $count delayed"
+  if {$count == 0} break
+  estimate_parasitics -placement
+}
+if {$capture_rounds > 0} { puts "Capture leaves: $capture_delayed delay buffers" }
 report_clock_skew -setup
 report_clock_latency
 

@@ -159,3 +159,37 @@ foreach side {south north} {
 }
 set after [llength [lmap inst [dict keys $rows_of] {expr {[[$inst getMaster] isSequential] ? [continue] : $inst}}]]
 puts "Way select: $after cells after the capture registers, $moved fed by both rows moved from the pin channels to the band"
+
+# Hold the input port buffers at their pins
+# Each input is driven from outside by a BUFx2. On the 1 GHz grade's first
+# trial the placer pulled the buffers of east-edge inputs up to 130 um
+# inside, so that BUFx2 drove the whole wire (121 ps at SS on l2_wb_ready).
+# At the pin the port buffer drives that wire, and the repair after global
+# placement buffers it toward the loads.
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  set core [$block getCoreArea]
+  set held 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match input* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr held
+  }
+  # Global placement adds the port buffers after this hook, so the first
+  # pass finds none
+  if {$held > 0} {
+    puts "Port buffers: $held input buffers moved to their pins"
+  } elseif {[llength [get_cells -quiet input*]] > 0} {
+    error "no input port buffer found to hold at its pin"
+  } else {
+    puts "Port buffers: none yet"
+  }
+}

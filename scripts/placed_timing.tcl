@@ -77,7 +77,7 @@ foreach {name selection} $path_groups {
   }
   set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1 -corner slow]
   if {[llength $paths] == 0} { error "no setup path in group $name" }
-  set path [lindex $paths 0]
+  set path [lindex [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
   puts [format "%-14s %10.1f  %s -> %s" $name [expr {[get_property $path slack] * 1.0}] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
