@@ -71,6 +71,12 @@ release_1_1, ECO           routed, ECO         +7.7       0           +4.7      
 eco_fill_wait, ECO         routed, ECO         +7.7       0           +5.3       0          0      6,765
 release_1_1b, base         routed, repaired    +7.7       0           +4.9       0          0      6,765
 release_1_1b, ECO          routed, ECO         +7.7       0           +5.3       0          0      6,765
+grade_trial t0 (1 GHz)     detailed placement  -23.2      -1,170      -11.5      not run    none   6,169
+grade_trial t0 (1 GHz)     clock tree          -0.1       -0.2        +14.3      not run    none   6,753
+grade_trial t0 (1 GHz)     global route        -44.0      -3,053      +3.2       0          none   6,892
+grade_trial t0 (1 GHz)     routed, extracted   -53.2      -4,893      +2.2       0          4      not measured
+grade_trial t1 (1 GHz)     clock tree          -0.1       -0.2        +14.3      not run    none   6,765
+grade_trial t2 (1 GHz)     clock tree          -9.7       -31         +14.8      not run    none   6,773
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -82,6 +88,11 @@ figure differs by under 1 ps from the flow's own. The tree-stage and global-rout
 standard cells, taps and fill aside. The ``route_repair`` figures marked est. are the
 stage's own timing on extracted parasitics after its repair and before its
 ECO route, which was stopped.
+
+The ``grade_trial`` rows are the 1 GHz grade's, timed at 1.0 ns by
+``scripts/placed_timing.tcl`` (its t2 tree-stage setup figure is a port
+path, which that script reads about 20 ps off the flow's own), and the
+routed row is the post-route stage's own figure on the extracted layout.
 
 The records:
 
@@ -127,6 +138,8 @@ The records:
 - ``eco_fill_wait.rst``: the ECO's held access made to wait for the fill's end, and the ECO
   stage run again on the base of ``release_1_1``
 - ``release_1_1b.rst``: the release check of release 1.1 at commit 8b3b87d
+- ``grade_trial.rst``: the first trials of the 1 GHz grade at placement and the tree, the
+  first one routed, with the worst endpoint of each path group in ``grade_trial_groups.txt``
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 

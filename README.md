@@ -7,7 +7,9 @@ page number. It serves one 16-byte load per cycle, or one store every two
 cycles, with a load-to-use latency of 4 cycles. The block holds 16 data
 macros (256x128), 7 tag macros (64x28), one page-number macro (64x256) and
 43,286 standard cells after the clock tree and repair, of which 981 are
-spare cells in 79 islands (108.8 um2, 1.6% of the cell area).
+spare cells in 79 islands (108.8 um2, 1.6% of the cell area). A 1 GHz grade
+of the same block, on the same outline, pins, macros and supply mesh, is in
+progress (level `panaro_l1d_1ghz`).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
@@ -26,9 +28,9 @@ Its figures come from run `release_1_1b`: `make signoff
 SIGNOFF_ARGS=--record` at that commit from a clean checkout with an empty
 `build/`, the flow on 8 threads, then `make handoff` in the same checkout
 ([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make signoff` ran every
-step and every step passed. The commits after 8b3b87d change documents, run
-records, report excerpts and the layout picture, nothing that builds the
-layout. An earlier release check at commit 1ae74e2 (run `release_1_1`)
+step and every step passed. The commits from 8b3b87d to 2baf4ad change
+documents, run records, report excerpts and the layout picture, nothing that
+builds the layout. An earlier release check at commit 1ae74e2 (run `release_1_1`)
 failed the latency comparison of the ECO revision, whose fix is the only
 change of 8b3b87d that builds anything ([runs/eco_fill_wait.rst](runs/eco_fill_wait.rst)).
 Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
@@ -43,9 +45,23 @@ Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 - `make handoff` in the same checkout wrote the views of both revisions,
   and the view check and the check of the stand-alone constraints passed on
   each.
-- signoff/pending is empty.
+- The pending list (now `tb/pending`, since the testbench and reference
+  model are locked) holds no 900 MHz item.
 
-Open:
+The commits after 2baf4ad change the flow that builds the 900 MHz layout,
+but none of its results has been built again since `release_1_1b`:
+
+- The functional constraints take the core period and port budgets from a
+  table of speed grades, with the 900 MHz values unchanged.
+- The post-route stage's recovery from the router's access error (DRT-1231)
+  now clears the pin's own net first and the nets beside the pin only if the
+  same pin fails again. On the kept input of `release_1_1b` that routed to no
+  marker in 18 minutes. The 900 MHz revisions have not been closed again
+  with it, so their figures above are those of the earlier flow.
+- The placement and clock tree stages gained steps that only the 1 GHz
+  grade's settings turn on.
+
+Open for the 900 MHz grade:
 
 - The router's access error (DRT-1231) on a routed layout in a new session
   was met once more in the base's post-route stage of this run, on an SDFHx1
@@ -53,11 +69,9 @@ Open:
   beside the pin. Its cause is now shown on that route's own input: a wire
   of the pin's net ends on the pin's M2 bar exactly on a route worker's edge,
   3 nm short of the pin's access point, which lies outside that worker
-  ([runs/route_sessions.rst](runs/route_sessions.rst)). Clearing the pin's
-  own net alone also routed clean in a probe, so the flow's recovery clears
-  more nets than it needs; it was left as it is, since a change to the
-  post-route stage changes the signed-off base. The metal-only ECO route did
-  not meet the error.
+  ([runs/route_sessions.rst](runs/route_sessions.rst)). The recovery now
+  clears the pin's own net first, as above, but no 900 MHz layout has been
+  routed with it yet. The metal-only ECO route did not meet the error.
 - The worst setup path is still launched later than it is captured: the
   response registers now take delay buffers until they arrive no earlier
   than the latest `way_hit` leaf at the tree stage, and the skew against
@@ -66,6 +80,37 @@ Open:
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36.4 ps too well in this run);
   the later rounds, which route only their nets, came within 1.4 ps.
+
+## The 1 GHz grade
+
+The grade has its own limits (`clk` at 1.0 ns, the neighbors' budgets scaled
+to 401, 451, 550 and 451 ps, every other target as at 900 MHz), its two
+sign-off configurations, a frozen table against the 900 MHz base, its own
+build folders beside the 900 MHz ones, and the plan's section on its budgets
+with a review of that section. Its bench passes at 1.0 ns, and CI places it
+and runs the early sign-off and the floorplan check on it, with its macros
+compared with the 900 MHz placement.
+
+It is not signed off. Both configurations stand in `tb/pending`. Three
+trials went to the clock tree, and the first one (t0, the flow of commit
+65bbd1f at 1.0 ns) was routed ([runs/grade_trial.rst](runs/grade_trial.rst)):
+
+| Stage of trial t0 | Setup WNS at SS | Hold WNS |
+| --- | --- | --- |
+| detailed placement, ideal clocks | -23.2 ps | -11.5 ps at FF |
+| clock tree, after repair | -0.1 ps | +14.3 ps at FF |
+| global route, no overflow | -44.0 ps | +3.2 ps at FF |
+| routed, extracted, before the post-route stage | -53.2 ps, 221 endpoints | +2.2 ps |
+
+Trials t1 and t2 hold the input port buffers at their pins, use SLVT spare
+cells and delay the capture leaves that work against a path; at the tree
+stage t2 reads +0.2 ps on the page walk and +0.9 ps on the way select, with
+11.9% SLVT. Still open for the grade: the post-route stage and sign-off of
+the grade base, its clock, hold-loop, scan and four-state checks, power and
+leakage against the 900 MHz grade, its ECO revision, hand-off, and
+release 1.2.
+
+## Targets of the 900 MHz grade
 
 Figures rest on run `release_1_1b` (commit 8b3b87d). Every figure with an
 SRAM on its path, the clock figures at the SRAM pins, the drop and the
@@ -161,7 +206,8 @@ sources, and rumur for the protocol models.
 | Command | What it does |
 | --- | --- |
 | `make test` | the checks of every landing (the CI runs exactly this) |
-| `make bench` | the testbench's twelve runs through `signoff` |
+| `SPEED_GRADE=1ghz` | on any flow, check or ECO target: the 1 GHz grade, in `build/flow_1ghz` and `build/eco_1ghz` (the default is `900mhz`) |
+| `make bench` | the testbench's twelve runs through `signoff`, at the grade's period |
 | `make mutants` | coverage and mutants through `signoff` |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make ci-place` | synthesis through detailed placement, with the early sign-off run and the floorplan check |
@@ -174,9 +220,9 @@ sources, and rumur for the protocol models.
 | `make eco-nets` | the nets that the ECO revision rerouted, with their layers, against the base |
 | `make latency` | the directed latency run on the base and the patched RTL, compared outcome by outcome (`make latency-bad` shows the comparison failing on a planted one-cycle difference) |
 | `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
-| `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands (`make check-floorplan-spare-bad` shows it failing on an untied spare input) |
-| `make signoff` | both revisions to GDS, then `signoff` on each and the project's own checks |
-| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
+| `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro) |
+| `make signoff` | both grades to GDS side by side (8 and 7 threads), then `signoff` on all four configurations and the project's own checks |
+| `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
 | `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
 | `make layout-picture` | the small layout picture of the routed base |
 | `make drop-map` | the drop map of a sign-off run's IR reports |
