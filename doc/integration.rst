@@ -270,6 +270,18 @@ The ECO revision costs only hits to the set of a fill in progress, which
 wait for the fill's last beat. The workload figures of the testbench are the
 same in both (16 bytes a cycle, 0.5 stores a cycle, load-to-use 4).
 
+1 GHz grade
+-----------
+
+A 1 GHz grade of the block is in progress. It keeps the outline, the ports
+with their pin shapes and order, the macros at their places and the M8 and
+M9 supply mesh of the 900 MHz block, so that it drops into the same place
+of the core's floorplan. Its port budgets keep each neighbor's share of the
+cycle: 401 ps in and 451 ps out on ``core_``, 550 ps on ``l2_``, 451 ps on
+``tlb_``, with ``reg_`` and ``scan_`` as before. Its sign-off constraints are
+the same files read with ``SPEED_GRADE=1ghz``, and its stand-alone
+constraints name their grade. No view of the grade is delivered yet.
+
 Known weaknesses
 ----------------
 
@@ -280,6 +292,7 @@ Known weaknesses
   (DRT-1231) where a wire of the pin's own net ends on the pin at a worker
   edge and the pin's access points lie beyond that edge. The scan-enable
   pin of the SDFHx1, an M2 bar, is the usual case. The flow's next session
-  clears the nets beside the pin and routes clean. The ECO route of this
+  clears the pin's own net, and the nets beside the pin if the same pin
+  fails again. The ECO route of this
   release did not meet it, but a new ECO on this base may, and
   ``make eco-route`` runs up to 8 sessions.
