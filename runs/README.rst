@@ -77,6 +77,7 @@ grade_trial t0 (1 GHz)     global route        -44.0      -3,053      +3.2      
 grade_trial t0 (1 GHz)     routed, extracted   -53.2      -4,893      +2.2       0          4      not measured
 grade_trial t1 (1 GHz)     clock tree          -0.1       -0.2        +14.3      not run    none   6,765
 grade_trial t2 (1 GHz)     clock tree          -9.7       -31         +14.8      not run    none   6,773
+grade_trial t2 (1 GHz)     global route        -11.2      -25         +5.4       0          none   6,909
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were

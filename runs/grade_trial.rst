@@ -4,8 +4,8 @@ grade_trial: first runs of the 1 GHz grade
 The 1 GHz grade (``SPEED_GRADE=1ghz``, level ``panaro_l1d_1ghz``) was built
 from the same RTL, outline, pins, macros and grid as release 1.1, with every
 stage timed at 1.0 ns. Three trials were taken to placement and the clock
-tree, the first on 8 threads and the others on 7, and the first of them
-through global and detailed routing. The worst endpoint of each path group at each stage is in
+tree, the first on 8 threads and the others on 7. The first and the last
+went through global routing, and the first through detailed routing. The worst endpoint of each path group at each stage is in
 ``grade_trial_groups.txt``.
 
 Trial t0: the 900 MHz settings at 1.0 ns
@@ -80,8 +80,27 @@ SLVT share         9.7%         9.6%         11.9%
 
 The port groups of ``placed_timing.tcl`` count from a mean arrival taken
 before the parasitics are read, and read about 20 ps off the flow's own and
-sign-off's, so they are not compared here. The global route of t2 was
-started at the end of this record and its result is not part of it.
+sign-off's, so they are not compared here.
+
+Global routing of t2 ended with no overflow in 28 minutes. Its setup repair
+ran 948 s and ended within 2 ps of its 45 ps margin, and the clock gate
+enable no longer held it. Timed afresh on the router's parasitics, every
+register group kept positive slack, against -44.0 ps on t0:
+
+=================  ===========  ===========
+Group              t0           t2
+=================  ===========  ===========
+way select         +16.1 ps     +45.7 ps
+page walk          -44.0 ps     +15.3 ps
+SRAM inputs        +49.6 ps     +45.5 ps
+store merge        +64.0 ps     +42.3 ps
+hold loop          +224.8 ps    +225.6 ps
+SLVT share         12.6%        13.8%
+=================  ===========  ===========
+
+The script's worst figure on t2 is the port path of ``l2_wb_ready`` to a
+write-back clock gate at -11.2 ps, which the flow's own repair read within
+its margin. t2 is the grade's candidate for routing.
 
 Not run
 -------

@@ -105,7 +105,10 @@ trials went to the clock tree, and the first one (t0, the flow of commit
 Trials t1 and t2 hold the input port buffers at their pins, use SLVT spare
 cells and delay the capture leaves that work against a path; at the tree
 stage t2 reads +0.2 ps on the page walk and +0.9 ps on the way select, with
-11.9% SLVT. Still open for the grade: the post-route stage and sign-off of
+11.9% SLVT. At global route (no overflow) every register group of t2 keeps
+positive slack (way select +45.7 ps, page walk +15.3 ps, 13.8% SLVT), and
+its worst figure is the `l2_wb_ready` port path at -11.2 ps on the script's
+estimate; t2 has not been routed. Still open for the grade: the post-route stage and sign-off of
 the grade base, its clock, hold-loop, scan and four-state checks, power and
 leakage against the 900 MHz grade, its ECO revision, hand-off, and
 release 1.2.
