@@ -91,7 +91,9 @@ with a review of that section. Its bench passes at 1.0 ns, and CI places it
 and runs the early sign-off and the floorplan check on it, with its macros
 compared with the 900 MHz placement.
 
-It is not signed off. Both configurations stand in `tb/pending`. Three
+It is not signed off yet. Its two rows left `tb/pending` ahead of the
+release run, since sign-off fails a row under which nothing fails; a grade
+target that the run misses goes back into the list with its figure. Three
 trials went to the clock tree, and the first one (t0, the flow of commit
 65bbd1f at 1.0 ns) was routed ([runs/grade_trial.rst](runs/grade_trial.rst)):
 
