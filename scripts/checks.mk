@@ -49,3 +49,31 @@ scan-shift-bad:
 	  grep -q "^MISMATCH chain 7 " $(CHECKS_WORK)/scan_bad/run.log || \
 	  { echo "the shift did not fail on chains 3 and 7"; exit 1; }
 	@echo "scan shift found the swapped chains 3 and 7, as it must"
+
+# Power, leakage and SLVT share of both grades from their base sign-off
+# reports (make signoff) and final netlists, per copy and for the chip
+CHIP_COPIES = 96
+GRADE_POWER_RUN ?= make signoff at commit $(shell git -C $(CHECKS_ROOT) rev-parse --short HEAD)
+.PHONY: grade-power grade-power-bad
+grade-power:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/grade_power.py --copies $(CHIP_COPIES) --run "$(GRADE_POWER_RUN)" \
+	  --grade 900mhz build/signoff/full/report.json build/flow/results/asap7/panaro_l1d/base/6_final.v \
+	  --grade 1ghz build/signoff/full_1ghz/report.json build/flow_1ghz/results/asap7/panaro_l1d/base/6_final.v \
+	  --out runs/grade_power.txt
+
+# Show the table refused for a report without its leakage figure, and made
+# for the same report with it
+grade-power-bad:
+	@mkdir -p $(CHECKS_ROOT)/$(CHECKS_WORK)/grade_power_bad
+	@cd $(CHECKS_ROOT) && work=$(CHECKS_WORK)/grade_power_bad && \
+	  jq '.figures.leakage_power_mw = 3.25' tests/cases/power_report_no_leakage.json > $$work/with_leakage.json && \
+	  $(CHECKS_PYTHON) scripts/grade_power.py --copies 96 --out $$work/good.txt \
+	    --grade a $$work/with_leakage.json tests/cases/power_netlist.v --grade b $$work/with_leakage.json tests/cases/power_netlist.v \
+	    > /dev/null || { echo "grade_power refused a good input"; exit 1; }
+	@cd $(CHECKS_ROOT) && work=$(CHECKS_WORK)/grade_power_bad && \
+	  if $(CHECKS_PYTHON) scripts/grade_power.py --copies 96 --out $$work/bad.txt \
+	    --grade a $$work/with_leakage.json tests/cases/power_netlist.v \
+	    --grade b tests/cases/power_report_no_leakage.json tests/cases/power_netlist.v 2> $$work/bad.log; then \
+	  echo "grade_power passed a report without leakage"; exit 1; fi; \
+	  grep -q "figure leakage_power_mw is missing" $$work/bad.log || { echo "grade_power failed for another reason"; cat $$work/bad.log; exit 1; }
+	@echo "grade_power refused the report without its leakage figure, as it must"
