@@ -195,13 +195,13 @@ layout-image: place
 layout-image-routed: finish
 	mkdir -p $(FLOW_PROJECT)/doc/images
 	$(or $(PYTHON_EXE),python3) $(FLOW_PROJECT)/scripts/layout_image.py --routed $(FLOW_RESULTS)/6_final.def \
-	  $(FLOW_PROJECT)/doc/images/panaro_l1d_routed.png
+	  $(FLOW_PROJECT)/doc/images/panaro_l1d$(GRADE_SUFFIX)_routed.png
 
 # Small layout picture: macros, cells by kind and the clock tree above the leaves
 layout-picture: finish
 	CHECK_ODB=$(FINAL_ODB) DUMP_FILE=$(FLOW_WORK)/layout_dump.txt $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/layout_dump.tcl
 	mkdir -p $(FLOW_PROJECT)/doc/images
-	python3 $(FLOW_PROJECT)/scripts/layout_picture.py $(FLOW_WORK)/layout_dump.txt $(FLOW_PROJECT)/doc/images/panaro_l1d_layout.png
+	python3 $(FLOW_PROJECT)/scripts/layout_picture.py $(FLOW_WORK)/layout_dump.txt $(FLOW_PROJECT)/doc/images/panaro_l1d$(GRADE_SUFFIX)_layout.png
 
 # Drop map of a sign-off run's IR reports
 DROP_MAP_IR ?= $(FLOW_PROJECT)/$(SIGNOFF_OUT)/ir
