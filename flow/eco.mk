@@ -30,7 +30,7 @@ eco-bench: eco-sources
 
 # Synthesize the patched RTL with the flow's synthesis settings
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
 	  NUM_CORES=$(ECO_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" RTL_DIR=$(ECO_WORK)/rtl \
 	  do-yosys-canonicalize do-yosys
@@ -39,7 +39,7 @@ eco-synth: eco-sources
 # The routed base database that the ECO starts from
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
   NUM_CORES=$(ECO_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 

@@ -32,7 +32,10 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # The platform sets DONT_USE_CELLS itself, so it is passed on the command line.
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's do- targets name no files that they read, so its make runs
+# with -j1: under `make signoff`'s -j 2, a free job slot ran do-gds beside
+# do-finish, and the GDS merge read a 6_final.def that was not written yet.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 CHECK_THREADS ?= 2
