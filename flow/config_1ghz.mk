@@ -6,6 +6,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SPEED_GRADE = 1ghz
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Floorplan
+# The pins of the 900 MHz base, rectangle for rectangle (make pin-file), in
+# place of the stock pin placer, which placed 893 of the 967 ports elsewhere
+# for the grade's netlist and failed the grade's frozen check in run
+# release_1_2. The stock pin placement step is then skipped.
+export FOOTPRINT_TCL = $(dir $(lastword $(MAKEFILE_LIST)))../constraints/panaro_l1d_pins.tcl
+
 # Placement
 export PORT_BUFFERS_AT_PINS = 1
 # SLVT spare cells, because the fill-order change adds its set compare on
@@ -18,3 +25,9 @@ export SPARE_FLAVOR = SL
 export CLOCK_CAPTURE_ROUNDS = 3
 export CLOCK_CAPTURE_MARGIN = 40
 export CLOCK_CAPTURE_STEP = 20
+# Leaves more than 45 ps ahead of the latest sink are delayed (60 ps in the
+# 900 MHz grade). In run release_1_2 the leaves spanned 59.6 ps at the tree
+# stage and the sinks 87.0 ps at SS once routed (limit 80 ps), the earliest a
+# spare flip-flop on an ungated leaf (262 ps) and the latest a gated PLRU set
+# (349.0 ps); the 15 ps taken off leave room for that growth.
+export CLOCK_SKEW_GOAL = 45

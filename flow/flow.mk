@@ -45,7 +45,8 @@ OPENROAD_BATCH = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_PROJECT)/constraints/panaro_l1d_func.sdc \
   $(FLOW_PROJECT)/constraints/panaro_l1d_flow.sdc
 SYNTH_SETTINGS = Synthesis|Timing corners
-FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl \
+  $(if $(GRADE_SUFFIX),$(FLOW_PROJECT)/constraints/panaro_l1d_pins.tcl)
 FLOORPLAN_SETTINGS = Floorplan|Macro placement|Power grid
 PLACE_INPUTS = $(FLOW_DIR)/spare_islands.tcl $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/set_rc.tcl
 PLACE_SETTINGS = Pins|Placement
@@ -79,7 +80,7 @@ define flow_stage
 endef
 
 .PHONY: signoff-level grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
-  check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
+  check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
   placed-timing layout-image flow-checks-bad
 
 # The design as a grade's sign-off reads it: the same sources at its period
@@ -156,9 +157,10 @@ check-floorplan-spare-bad: place
 	  { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan found the untied spare input, as it must"
 
-# Show the macro comparison failing on a placement with one data macro moved
+# Show the macro and pin comparisons failing on a placement with one data
+# macro and one pin moved
 check-floorplan-macro-bad: place
-	@echo "check_floorplan against this placement, on a copy with u_data_way[3] moved 0.27 um, which must fail"
+	@echo "check_floorplan against this placement, on a copy with u_data_way[3] moved 0.27 um and core_req_valid 0.144 um, which must fail"
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/macro_shifted.odb \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/tests/cases/macro_shift.tcl
 	@if CHECK_ODB=$(FLOW_WORK)/macro_shifted.odb REFERENCE_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
@@ -168,7 +170,14 @@ check-floorplan-macro-bad: place
 	@grep -E "^FAIL" $(FLOW_WORK)/check_macro_bad.log
 	@grep "^FAIL  macros_as_reference" $(FLOW_WORK)/check_macro_bad.log | grep -qF 'u_data_way\[3\]' || \
 	  { echo "check_floorplan failed for another reason"; exit 1; }
-	@echo "check_floorplan found the moved macro, as it must"
+	@grep "^FAIL  pins_as_reference" $(FLOW_WORK)/check_macro_bad.log | grep -qF 'core_req_valid (' || \
+	  { echo "check_floorplan did not find the moved pin"; exit 1; }
+	@echo "check_floorplan found the moved macro and pin, as it must"
+
+# The pins of the 900 MHz base as the 1 GHz grade's floorplan places them
+pin-file:
+	CHECK_ODB=$(FLOW_PROJECT)/build/flow/results/asap7/panaro_l1d/base/3_place.odb PIN_FILE=$(FLOW_PROJECT)/constraints/panaro_l1d_pins.tcl \
+	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/pin_file.tcl
 
 # Placed timing at SS and the hold loop on its own
 placed-timing: place

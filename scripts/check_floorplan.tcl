@@ -137,6 +137,15 @@ verdict macro_placement [expr {[llength $macros] == 24 && $off_grid eq ""}] \
 # Compare macro places and orientations with another grade's layout
 # The reference is read into a database of its own, so that the design's
 # block stays the one that every later check reads.
+proc pin_shapes {term} {
+  set shapes {}
+  foreach bpin [$term getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
 if {[info exists ::env(REFERENCE_ODB)]} {
   if {![file exists $::env(REFERENCE_ODB)]} { error "REFERENCE_ODB names $::env(REFERENCE_ODB), which does not exist" }
   set reference_db [odb::dbDatabase_create]
@@ -162,6 +171,27 @@ if {[info exists ::env(REFERENCE_ODB)]} {
   }
   verdict macros_as_reference [expr {$moved eq "" && $matched == [dict size $reference] && $matched > 0}] \
     "$matched of [dict size $reference] macros of [file tail $::env(REFERENCE_ODB)] at the same place and orientation[expr {$moved eq {} ? {} : ", not: [join $moved {, }]"}]"
+  # Signal pins: the same layer and rectangle as in the reference
+  set reference_pins {}
+  foreach term [[[$reference_db getChip] getBlock] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    dict set reference_pins [$term getName] [pin_shapes $term]
+  }
+  set pin_moved {}
+  set pin_matched 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![dict exists $reference_pins $name]} {
+      lappend pin_moved "$name (not in the reference)"
+    } elseif {[dict get $reference_pins $name] ne [pin_shapes $term]} {
+      lappend pin_moved "$name ([dict get $reference_pins $name] there, [pin_shapes $term] here)"
+    } else {
+      incr pin_matched
+    }
+  }
+  verdict pins_as_reference [expr {$pin_moved eq "" && $pin_matched == [dict size $reference_pins] && $pin_matched > 0}] \
+    "$pin_matched of [dict size $reference_pins] signal pins of [file tail $::env(REFERENCE_ODB)] on the same layer and rectangle[expr {$pin_moved eq {} ? {} : ", not ([llength $pin_moved]): [join [lrange $pin_moved 0 4] {, }]"}]"
   odb::dbDatabase_destroy $reference_db
 }
 
