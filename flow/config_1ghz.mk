@@ -11,7 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # place of the stock pin placer, which placed 893 of the 967 ports elsewhere
 # for the grade's netlist and failed the grade's frozen check in run
 # release_1_2. The stock pin placement step is then skipped.
-export FOOTPRINT_TCL = $(dir $(lastword $(MAKEFILE_LIST)))../constraints/panaro_l1d_pins.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/constraints/panaro_l1d_pins.tcl
 
 # Placement
 export PORT_BUFFERS_AT_PINS = 1

@@ -1,0 +1,124 @@
+Run release_1_2
+===============
+
+The first release check of release 1.2: ``make signoff SIGNOFF_ARGS=--record``
+at commit b15c048 from a clean checkout with an empty ``build/``. It built
+the two grades side by side from synthesis to GDS, the 900 MHz grade on 8
+threads and the 1 GHz grade on 7 (15 threads on a 15-thread machine). It
+did not complete as one run, and release 1.2 is not made by it:
+
+* The 1 GHz grade's finish stage failed. Once the 900 MHz grade had
+  finished, ``make signoff``'s ``-j 2`` left a job slot free, the stock
+  flow's make took it, and the GDS merge ran beside ``do-finish`` and read a
+  ``6_final.def`` that was not written yet. The grade's sign-off then found
+  no finished layout. The 900 MHz grade's ECO stage would have met the same
+  race, so the run was stopped after the 900 MHz base's sign-off (SIGNOFF
+  PASS) and while its project checks ran.
+* Each grade's sign-off was then run on its own at the same commit, in the
+  same checkout, without ``-j``: ``make SPEED_GRADE=1ghz finish`` (every stage
+  before it kept, by its inputs' content) followed by
+  ``make SPEED_GRADE=1ghz signoff-level SIGNOFF_ARGS=--record``, and
+  ``make SPEED_GRADE=900mhz signoff-level SIGNOFF_ARGS=--record``.
+
+Commit c3d58c4 runs the stock flow's make with ``-j1``, so that the race
+cannot recur. ``make handoff`` was not run on this build.
+
+Flow figures
+------------
+
+Setup at SS with 5% OCV, from the flow's own timing (the layer capacitance
+that ``flow/set_rc.tcl`` fits to extraction before routing, extracted
+parasitics after it). Global route and the routed rounds had no overflow.
+
+=============================================  ======================  ======================
+Stage                                          900 MHz (1.111 ns)      1 GHz (1.0 ns)
+=============================================  ======================  ======================
+clock tree, after repair                       +0.6 ps                 +0.2 ps
+leaves at the tree stage (balance)             271.8 to 336.3 ps       278.6 to 338.2 ps
+global route, after repair to a 45 ps margin   +45.1 ps, hold +15.0    +10.4 ps, hold +15.0
+detailed route                                 4 markers, then 0       4 markers, then 0
+post-route round 0 (routed, extracted)         -31.7 ps, 77            -42.7 ps, 126
+                                               endpoints               endpoints, 135 slew
+                                                                       pins
+round 1: repair estimate / routed              +8.7 / -27.7 ps         +5.5 / -41.2 ps
+round 2: repair estimate / routed              +6.3 / +7.4 ps          +5.9 / -27.6 ps
+round 3: repair estimate / routed              not needed              +8.5 / +8.7 ps
+hold at FF after the last round                +5.4 ps                 +3.1 ps
+cells added by the post-route stage            46                      64
+global route stage / detailed route            8.5 / 41.5 min          32.5 / 33.7 min
+=============================================  ======================  ======================
+
+The first round of the post-route stage routes every signal net again from
+the guides, and in both grades its routed figure came out far below its
+estimate (36 ps in the 900 MHz grade, 47 ps in the 1 GHz grade). The 1 GHz
+grade's second round lost 33 ps on one net (``slow_loads23291``, a slew
+buffer's output that the round had cleared, +21.7 ps on its stage once
+routed); its third round, which changed 2 nets, came within 0.2 ps of its
+estimate.
+
+The access error (DRT-1231) was met once in each grade, in the second
+round's route: on the SE pin of ``u_dtlb.g_entry[11].vpn[10]`` (900 MHz)
+and on the D pin of ``u_dtlb.g_entry[27].vpn[21]`` (1 GHz). In both, the
+next session cleared the pin's own net alone and routed to 0 markers, with
+18 and 49 other nets routed again by the router.
+
+Sign-off and project checks of the bases
+----------------------------------------
+
+Sign-off command version 1.6d.
+
+=================================  ==========================  ==========================
+Item                               900 MHz base                1 GHz base
+=================================  ==========================  ==========================
+verdict                            SIGNOFF PASS, 28 groups     SIGNOFF FAIL: 28 groups
+                                   passed                      passed, ``frozen`` failed
+``frozen`` against the 900 MHz     not applicable              ports, outline and V7 to
+base                                                           M9 unchanged; pins: 893
+                                                               changes; pin order: 768
+setup at SS, func / shift          +7.4 / +663.7 ps            +8.7 / +639.0 ps
+hold at FF, both modes             +4.7 ps                     +3.1 ps
+clock slew at TT (sign-off)        49.0 ps                     49.2 ps
+static IR drop (estimate)          1.21%                       1.25%
+power at TT, workload (estimate)   108.36 mW                   116.51 mW
+leakage at TT (estimate)           3.25 mW                     3.28 mW
+cells, cell area                   43,286, 6,764.7 um2         44,421, 6,918.9 um2
+wire length                        778,436 um                  805,318 um
+clock insertion at SS / FF         315.6 / 235.0 ps            349.0 / 259.6 ps
+clock skew at SS / FF              58.9 / 50.6 ps             **87.0** / 69.5 ps (limit
+                                                               80 ps: fails at SS)
+SLVT share                         9.6%                        13.8%
+hold loop at SS                    +269.7 ps                   +198.6 ps
+scan shift, final netlist          pass, 16 chains             pass, 16 chains
+four-state check, RTL and netlist  pass                        pass
+floorplan check                    pass                        pass, the 24 macros as in
+                                                               the 900 MHz base
+=================================  ==========================  ==========================
+
+The stock pin placer placed the grade's ports for its own netlist, inside
+the same edge regions but at other places, so the grade base is no drop-in
+replacement for the 900 MHz block. The floorplan check did not see it: it
+compared the macros with the 900 MHz base, not the pins. Commit fec2726
+writes the 900 MHz base's pins, rectangle for rectangle, into
+``constraints/panaro_l1d_pins.tcl`` (``make pin-file``), has the grade's
+floorplan place them from that file in place of the stock pin placer, and
+adds the pins to the floorplan check's comparison with the reference (it
+fails on a copy with one pin moved 0.144 um). Sourced into the grade's
+floorplan of this run, the file gives the same 967 signal pin rectangles
+as the 900 MHz base.
+
+The grade's skew at SS runs from a spare flip-flop on an ungated leaf
+(``spare_35_sdfh_0``, 262 ps) to a register of a gated PLRU set
+(``u_plru.g_set[57]``, 349.0 ps). At the tree stage the leaves spanned
+59.6 ps; routing widened it by 27 ps, where the 900 MHz grade's span
+narrowed from 64.5 to 58.9 ps. Commit fec2726 lowers the grade's leaf skew
+goal from 60 to 45 ps. The insertion delay at SS, 349.0 ps against 350 ps,
+leaves no room.
+
+The grade's worst setup path (``setup_ss_1ghz_release_1_2.txt``) runs
+within the page-number walk, from ``u_pn_cache.pn_row_q[236]`` to
+``u_pn_cache.line_index_q[1]``; its worst hold path is in
+``hold_ff_1ghz_release_1_2.txt``. The worst endpoint of each path group of
+the grade's routed database is in ``release_1_2_groups.txt``, and its
+layout picture in ``doc/images/panaro_l1d_1ghz_layout.png``. Power and
+leakage of both grades, per copy and for 96 copies, are in
+``grade_power.txt`` (``make grade-power``).
