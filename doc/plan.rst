@@ -785,6 +785,20 @@ own runs confirm or correct them (see the runs table).
    loop keeps about 111 ps less than at 900 MHz. SLVT spares take about 0.63
    times the delay of RVT cells, and their threshold voltage cannot change
    once the base is frozen.
+#. The pins are those of the 900 MHz base, rectangle for rectangle. The
+   stock pin placer places pins for the netlist that it sees, inside the
+   edge regions of the pin plan; for the grade's netlist it placed 893 of
+   the 967 signal pins elsewhere in run ``release_1_2``. The placement stage
+   now puts every signal pin back from a file written from the 900 MHz
+   base's placed database, before global placement, and the floorplan check
+   compares every pin with that base.
+#. Leaves are balanced to 45 ps, not 60 ps. In run ``release_1_2`` the
+   leaves spanned 59.6 ps at the tree stage and the sinks 87.0 ps at SS once
+   routed, 27 ps wider, from a spare flip-flop on an ungated leaf to a gated
+   PLRU set; the 900 MHz grade narrowed from 64.5 to 58.9 ps on the same
+   stages. With 45 ps, the same growth keeps the skew within 80 ps. The
+   insertion delay at SS, 349.0 ps against 350 ps in that run, is not
+   lowered by it and has no margin.
 
 Buffer trees and cloned drivers placed by their loads, and a placement
 region of lower density for the way select, are kept in reserve. They are

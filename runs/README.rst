@@ -78,6 +78,11 @@ grade_trial t0 (1 GHz)     routed, extracted   -53.2      -4,893      +2.2      
 grade_trial t1 (1 GHz)     clock tree          -0.1       -0.2        +14.3      not run    none   6,765
 grade_trial t2 (1 GHz)     clock tree          -9.7       -31         +14.8      not run    none   6,773
 grade_trial t2 (1 GHz)     global route        -11.2      -25         +5.4       0          none   6,909
+release_1_2, 900 base      routed, repaired    +7.4       0           +4.7       0          0      6,765
+release_1_2, 900 ECO       routed, ECO         +7.4       0           +5.1       0          0      6,765
+release_1_2, 1 GHz base    routed, repaired    +8.7       0           +3.1       0          0      6,919
+release_1_2, 1 GHz ECO     routed, ECO         +1.5       0           +3.1       0          0      6,919
+grade t3 (1 GHz)           clock tree          +0.8       0           +15.0      not run    none   not measured
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -141,6 +146,9 @@ The records:
 - ``release_1_1b.rst``: the release check of release 1.1 at commit 8b3b87d
 - ``grade_trial.rst``: the first trials of the 1 GHz grade at placement and the tree, the
   first one routed, with the worst endpoint of each path group in ``grade_trial_groups.txt``
+- ``release_1_2.rst``: the first release check of release 1.2 at commit b15c048, which built both
+  grades side by side, re-closed both 900 MHz revisions, and found the 1 GHz grade's pins moved
+  and its clock skew at SS over its limit, with the grade's trial t3 at the tree stage
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
@@ -158,5 +166,10 @@ use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_co
 ``release_1_1``, whose base ``release_1_1b`` built again byte for byte; ``eco_nets_spare.txt`` lists the nets that the ECO of
 ``release_1_1b`` routed again, with their layers, and its hold-loop path before and after.
 
-``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision (both from ``release_1_1b``), written by ``make signoff SIGNOFF_ARGS=--record``; the
+``setup_ss_1ghz_release_1_2.txt`` and ``hold_ff_1ghz_release_1_2.txt`` are the worst paths of the
+1 GHz grade base of ``release_1_2``, ``release_1_2_groups.txt`` the worst endpoint of each of its
+path groups, ``eco_nets_spare_1ghz.txt`` its ECO revision's spares and nets, and ``grade_power.txt``
+the power, leakage and SLVT share of both grades (``make grade-power``).
+
+``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision of the 900 MHz grade (both from ``release_1_2``, commit b15c048), written by ``make signoff-level SIGNOFF_ARGS=--record``; the 1 GHz grade has no recorded run, since its base has not passed; the
 sign-off command compares later runs with it.

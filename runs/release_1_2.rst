@@ -97,21 +97,26 @@ floorplan check                    pass                        pass, the 24 macr
 The stock pin placer placed the grade's ports for its own netlist, inside
 the same edge regions but at other places, so the grade base is no drop-in
 replacement for the 900 MHz block. The floorplan check did not see it: it
-compared the macros with the 900 MHz base, not the pins. Commit fec2726
-writes the 900 MHz base's pins, rectangle for rectangle, into
-``constraints/panaro_l1d_pins.tcl`` (``make pin-file``), has the grade's
-floorplan place them from that file in place of the stock pin placer, and
-adds the pins to the floorplan check's comparison with the reference (it
-fails on a copy with one pin moved 0.144 um). Sourced into the grade's
-floorplan of this run, the file gives the same 967 signal pin rectangles
-as the 900 MHz base.
+compared the macros with the 900 MHz base, not the pins. The 900 MHz
+base's pins are now written, rectangle for rectangle, into
+``constraints/panaro_l1d_pins.tcl`` (``make pin-file``; the file is the
+same from the bases of ``release_1_1b`` and ``release_1_2``), and the
+grade's placement stage puts every signal pin back from that file after
+the stock pin placer (``flow/pin_restore.tcl``). The floorplan check now
+compares the pins with the reference too, and fails on a copy with one pin
+moved 0.144 um. Sourced into the grade's floorplan of this run, the file
+gives the same 967 signal pin rectangles as the 900 MHz base. A first try
+that sourced it at the floorplan stage instead left the stock step's
+placement without IOs skipped, and the scan stitch stopped for want of a
+placement; a second one restored the pins after the stock pin placer but
+before its database was written, so the check still found 893 pins moved.
 
 The grade's skew at SS runs from a spare flip-flop on an ungated leaf
 (``spare_35_sdfh_0``, 262 ps) to a register of a gated PLRU set
 (``u_plru.g_set[57]``, 349.0 ps). At the tree stage the leaves spanned
 59.6 ps; routing widened it by 27 ps, where the 900 MHz grade's span
-narrowed from 64.5 to 58.9 ps. Commit fec2726 lowers the grade's leaf skew
-goal from 60 to 45 ps. The insertion delay at SS, 349.0 ps against 350 ps,
+narrowed from 64.5 to 58.9 ps. The grade's leaf skew goal is now 45 ps, lowered
+from 60 ps. The insertion delay at SS, 349.0 ps against 350 ps,
 leaves no room.
 
 The grade's worst setup path (``setup_ss_1ghz_release_1_2.txt``) runs
@@ -122,3 +127,35 @@ the grade's routed database is in ``release_1_2_groups.txt``, and its
 layout picture in ``doc/images/panaro_l1d_1ghz_layout.png``. Power and
 leakage of both grades, per copy and for 96 copies, are in
 ``grade_power.txt`` (``make grade-power``).
+
+ECO revisions
+-------------
+
+The ECO script ran on each grade's routed base and found its spares and
+nets by query. Both revisions connect 21 spare cells and route 44 changed
+nets again, with no cell added, moved or resized; the grade's ECO took
+other spares than the 900 MHz one (``eco_nets_spare_1ghz.txt``).
+
+=================================  ==========================  ==========================
+Item                               900 MHz ECO                 1 GHz ECO
+=================================  ==========================  ==========================
+verdict                            SIGNOFF PASS, 29 groups     SIGNOFF PASS, 29 groups,
+                                                               against a base that is not
+                                                               signed off
+``frozen`` (``base_layers`` among  0 changes                   0 changes
+them), ``goals``                   0 added, 0 moved            0 added, 0 moved
+equivalence with the patched       proved                      proved
+synthesis
+setup at SS / hold at FF           +7.4 / +5.1 ps              +1.5 / +3.1 ps
+hold loop at SS                    +269.3 ps                   +197.0 ps
+nets routed again by the router    1                           2
+beside the 44
+clock skew at SS (clock script)    58.9 ps                     86.9 ps, fails
+scan shift, four-state check       pass                        pass
+=================================  ==========================  ==========================
+
+The 900 MHz grade's sign-off target (``make SPEED_GRADE=900mhz
+signoff-level``) passed every step. The grade's failed on its base's
+``frozen`` group and on the clock script's skew at SS, on both revisions.
+The latency comparison (``make latency``), run afterwards on the same
+build, passed: every outcome agrees with the ECO's rule.

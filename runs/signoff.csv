@@ -7,14 +7,14 @@ panaro_l1d,core_area_um2,59210.4
 panaro_l1d,die_area_um2,61265.9
 panaro_l1d,excepted_endpoints,164
 panaro_l1d,exceptions,10
-panaro_l1d,hold_slack_ns,0.00493
+panaro_l1d,hold_slack_ns,0.004748
 panaro_l1d,max_delays_ns,1
 panaro_l1d,period_ns,1.111
 panaro_l1d,power_mw,108.362
-panaro_l1d,setup_slack_ns,0.007691
+panaro_l1d,setup_slack_ns,0.00743
 panaro_l1d,synth_cells,33196
 panaro_l1d,timed_endpoints,39094
-panaro_l1d,wire_length_um,778433
+panaro_l1d,wire_length_um,778436
 panaro_l1d_eco,bench_load_bytes_per_cycle,16
 panaro_l1d_eco,bench_load_to_use_cycles,4
 panaro_l1d_eco,bench_stores_per_cycle,0.5
@@ -23,11 +23,11 @@ panaro_l1d_eco,core_area_um2,59210.4
 panaro_l1d_eco,die_area_um2,61265.9
 panaro_l1d_eco,excepted_endpoints,164
 panaro_l1d_eco,exceptions,10
-panaro_l1d_eco,hold_slack_ns,0.005321
+panaro_l1d_eco,hold_slack_ns,0.005095
 panaro_l1d_eco,max_delays_ns,1
 panaro_l1d_eco,period_ns,1.111
 panaro_l1d_eco,power_mw,108.253
-panaro_l1d_eco,setup_slack_ns,0.007682
+panaro_l1d_eco,setup_slack_ns,0.007421
 panaro_l1d_eco,synth_cells,33193
 panaro_l1d_eco,timed_endpoints,39096
-panaro_l1d_eco,wire_length_um,778896
+panaro_l1d_eco,wire_length_um,778898

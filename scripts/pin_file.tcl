@@ -1,6 +1,6 @@
 # Write the block's pin placement, one command per port with its layer,
 # rectangle and placement status, from a placed database (CHECK_ODB) to PIN_FILE.
-# The 1 GHz grade's floorplan sources this file, so that its pins are those
+# The 1 GHz grade sources this file after the stock pin placer, so that its pins are those
 # of the 900 MHz base: make pin-file writes constraints/panaro_l1d_pins.tcl.
 # The supply ports belong to the power grid and are left out.
 

@@ -23,17 +23,15 @@ center.*
 
 ## Status
 
-Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst)).
-Its figures come from run `release_1_1b`: `make signoff
-SIGNOFF_ARGS=--record` at that commit from a clean checkout with an empty
-`build/`, the flow on 8 threads, then `make handoff` in the same checkout
-([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make signoff` ran every
-step and every step passed. The commits from 8b3b87d to 2baf4ad change
-documents, run records, report excerpts and the layout picture, nothing that
-builds the layout. An earlier release check at commit 1ae74e2 (run `release_1_1`)
-failed the latency comparison of the ECO revision, whose fix is the only
-change of 8b3b87d that builds anything ([runs/eco_fill_wait.rst](runs/eco_fill_wait.rst)).
-Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
+Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst))
+and stays the current release. Its figures come from run `release_1_1b`:
+`make signoff SIGNOFF_ARGS=--record` at that commit from a clean checkout
+with an empty `build/`, the flow on 8 threads, then `make handoff` in the
+same checkout ([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make
+signoff` ran every step and every step passed. An earlier release check at
+commit 1ae74e2 (run `release_1_1`) failed the latency comparison of the ECO
+revision ([runs/eco_fill_wait.rst](runs/eco_fill_wait.rst)). Release 1.0 is
+commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 - `signoff/panaro_l1d.toml` (base): SIGNOFF PASS, 28 groups passing.
 - `signoff/panaro_l1d_eco.toml` (ECO): SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among them) and `goals` with them: no cell added, moved, removed or resized, 21 spare cells connected, 44 nets routed again.
@@ -48,38 +46,50 @@ Release 1.0 is commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 - The pending list (now `tb/pending`, since the testbench and reference
   model are locked) holds no 900 MHz item.
 
-The commits after 2baf4ad change the flow that builds the 900 MHz layout,
-but none of its results has been built again since `release_1_1b`:
+Release 1.2, which adds the 1 GHz grade, is not made. Its first release
+check, run `release_1_2` at commit b15c048 from a clean checkout with an
+empty `build/`, built both grades side by side
+([runs/release_1_2.rst](runs/release_1_2.rst)). It did not complete as one
+run: the grade's GDS merge ran beside the finish step under `make signoff`'s
+`-j 2` and failed (fixed in commit c3d58c4, the stock flow's make now runs
+with `-j1`), so each grade's sign-off was run on its own at the same commit
+in the same checkout. `make handoff` was not run on that build.
 
-- The functional constraints take the core period and port budgets from a
-  table of speed grades, with the 900 MHz values unchanged.
-- The post-route stage's recovery from the router's access error (DRT-1231)
-  now clears the pin's own net first and the nets beside the pin only if the
-  same pin fails again. On the kept input of `release_1_1b` that routed to no
-  marker in 18 minutes. The 900 MHz revisions have not been closed again
-  with it, so their figures above are those of the earlier flow.
-- The placement and clock tree stages gained steps that only the 1 GHz
-  grade's settings turn on.
+The 900 MHz revisions were closed again in that run with the flow of
+commit b15c048, which changes the access-error recovery, the constraints
+(a table of speed grades, 900 MHz values unchanged) and steps that only the
+grade turns on:
+
+- Base: SIGNOFF PASS, 28 groups passing. The clock script (315.6 ps
+  insertion at SS, 58.9 ps skew), the hold loop (+269.7 ps), the scan shift,
+  the four-state check and the floorplan check pass. Figures that moved
+  against `release_1_1b`: setup at SS +7.4 ps (was +7.7), hold at FF +4.7 ps
+  (was +4.9), clock slew at TT 49.0 ps (was 49.3), wire length 778,436 um
+  (was 778,433); power (108.36 mW), IR drop, cells and area are unchanged.
+  The access error was met once in the post-route stage, and the next
+  session cleared the pin's own net alone and routed to no marker.
+- ECO: SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among
+  them) and `goals` with them: 21 spare cells connected, 44 nets routed
+  again and one more moved by the router, no marker after the first
+  session, no cell added or moved. Setup +7.4 ps, hold +5.1 ps (was +5.3),
+  the hold loop +269.3 ps, the clock script, scan shift and four-state check
+  pass. The latency comparison of the two revisions (`make latency`), run
+  afterwards on the same build, passes.
+
+The table of the 900 MHz grade below still gives `release_1_1b`'s figures.
 
 Open for the 900 MHz grade:
 
-- The router's access error (DRT-1231) on a routed layout in a new session
-  was met once more in the base's post-route stage of this run, on an SDFHx1
-  scan-enable pin, and the next session recovered by clearing the 38 nets
-  beside the pin. Its cause is now shown on that route's own input: a wire
-  of the pin's net ends on the pin's M2 bar exactly on a route worker's edge,
-  3 nm short of the pin's access point, which lies outside that worker
-  ([runs/route_sessions.rst](runs/route_sessions.rst)). The recovery now
-  clears the pin's own net first, as above, but no 900 MHz layout has been
-  routed with it yet. The metal-only ECO route did not meet the error.
 - The worst setup path is still launched later than it is captured: the
-  response registers now take delay buffers until they arrive no earlier
-  than the latest `way_hit` leaf at the tree stage, and the skew against
-  the path fell from 66 ps in release 1.0 to 33.6 ps at sign-off (launch
-  279.2 ps, capture 245.6 ps, each with 5% OCV), about 7 ps of it nominal.
+  response registers take delay buffers until they arrive no earlier than
+  the latest `way_hit` leaf at the tree stage, and the skew against the path
+  fell from 66 ps in release 1.0 to 33.6 ps at sign-off in `release_1_1b`
+  (launch 279.2 ps, capture 245.6 ps, each with 5% OCV), about 7 ps of it
+  nominal.
 - The post-route stage's first round routes every net again and its
-  estimate can't foresee a whole new route (36.4 ps too well in this run);
-  the later rounds, which route only their nets, came within 1.4 ps.
+  estimate can't foresee a whole new route (36 ps too well in both
+  `release_1_1b` and `release_1_2`); the later rounds, which route only their
+  nets, came within 1.4 ps.
 
 ## The 1 GHz grade
 
@@ -89,31 +99,72 @@ sign-off configurations, a frozen table against the 900 MHz base, its own
 build folders beside the 900 MHz ones, and the plan's section on its budgets
 with a review of that section. Its bench passes at 1.0 ns, and CI places it
 and runs the early sign-off and the floorplan check on it, with its macros
-compared with the 900 MHz placement.
+and now its pins compared with the 900 MHz placement.
 
-It is not signed off yet. Its two rows left `tb/pending` ahead of the
-release run, since sign-off fails a row under which nothing fails; a grade
-target that the run misses goes back into the list with its figure. Three
-trials went to the clock tree, and the first one (t0, the flow of commit
-65bbd1f at 1.0 ns) was routed ([runs/grade_trial.rst](runs/grade_trial.rst)):
+It is not signed off, and `tb/pending` lists it. In run `release_1_2` the
+grade base closed timing (setup +8.7 ps at SS, hold +3.1 ps at FF) and
+passed 28 sign-off groups, but failed two targets:
 
-| Stage of trial t0 | Setup WNS at SS | Hold WNS |
+- `frozen`: the stock pin placer had placed 893 of the 967 signal pins
+  elsewhere than in the 900 MHz base (768 changes of pin order), so the
+  layout was no drop-in replacement. The floorplan check had compared only
+  the macros. The grade now places the 900 MHz base's pins from
+  `constraints/panaro_l1d_pins.tcl` (written by `make pin-file`, the same
+  967 rectangles when sourced into the grade's floorplan), and the floorplan
+  check compares every signal pin with the reference.
+- Clock skew at SS: 87.0 ps against 80 ps over every sink, from a spare
+  flip-flop at 262 ps to a gated PLRU register at 349.0 ps; the leaves had
+  spanned 59.6 ps at the tree stage. The grade's leaf skew goal is now 45 ps
+  (60 ps at 900 MHz). Insertion at SS was 349.0 ps against 350 ps.
+
+Everything else passed on that base: clock slew at TT (49.2 ps), SLVT share
+13.8%, the hold loop at SS (+198.6 ps), the scan shift of all 16 chains,
+the four-state check, IR drop (1.25%, estimate), and the floorplan check
+with its 24 macros at the 900 MHz places.
+
+The grade's ECO revision was made on that base by the same script, which
+found its 21 spares and 44 nets by query (other spares than at 900 MHz,
+[runs/eco_nets_spare_1ghz.txt](runs/eco_nets_spare_1ghz.txt)): SIGNOFF
+PASS of `signoff/panaro_l1d_1ghz_eco.toml` against that base, `frozen` with
+`base_layers` and `goals` passing, equivalence proved against the patched
+synthesis, setup +1.5 ps, hold +3.1 ps, the hold loop +197.0 ps; its clock
+skew at SS is the base's, 86.9 ps, and fails. It is not signed off either,
+since its base is not.
+
+| Grade figure, run `release_1_2` | 900 MHz base | 1 GHz base (not signed off) |
 | --- | --- | --- |
-| detailed placement, ideal clocks | -23.2 ps | -11.5 ps at FF |
-| clock tree, after repair | -0.1 ps | +14.3 ps at FF |
-| global route, no overflow | -44.0 ps | +3.2 ps at FF |
-| routed, extracted, before the post-route stage | -53.2 ps, 221 endpoints | +2.2 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `frozen` (pins) |
+| Setup at SS, func | +7.4 ps | +8.7 ps |
+| Hold at FF | +4.7 ps | +3.1 ps |
+| Clock insertion / skew at SS | 315.6 / 58.9 ps | 349.0 / 87.0 ps (fails 80 ps) |
+| SLVT share | 9.6% | 13.8% |
+| Power at TT, workload (estimate) | 108.36 mW | 116.51 mW (+8.15 mW, +7.5%) |
+| Leakage at TT (estimate) | 3.25 mW | 3.28 mW (+0.03 mW) |
+| 96 copies: power / leakage | 10.40 W / 312.1 mW | 11.19 W / 315.0 mW |
+| Cells, area | 43,286, 6,764.7 um2 | 44,421, 6,918.9 um2 |
 
-Trials t1 and t2 hold the input port buffers at their pins, use SLVT spare
-cells and delay the capture leaves that work against a path; at the tree
-stage t2 reads +0.2 ps on the page walk and +0.9 ps on the way select, with
-11.9% SLVT. At global route (no overflow) every register group of t2 keeps
-positive slack (way select +45.7 ps, page walk +15.3 ps, 13.8% SLVT), and
-its worst figure is the `l2_wb_ready` port path at -11.2 ps on the script's
-estimate; t2 has not been routed. Still open for the grade: the post-route stage and sign-off of
-the grade base, its clock, hold-loop, scan and four-state checks, power and
-leakage against the 900 MHz grade, its ECO revision, hand-off, and
-release 1.2.
+Power and leakage come from `make grade-power`
+([runs/grade_power.txt](runs/grade_power.txt)); of the 8.15 mW, 6.54 mW is
+the SRAM macros' power at the higher clock rate and 1.61 mW the standard
+cells'. The leakage figure barely moves with the SLVT share, since the
+macros' views carry most of it. The grade's worst paths, the worst endpoint
+of each path group and its layout picture are recorded
+([runs/setup_ss_1ghz_release_1_2.txt](runs/setup_ss_1ghz_release_1_2.txt),
+[runs/release_1_2_groups.txt](runs/release_1_2_groups.txt),
+[doc/images/panaro_l1d_1ghz_layout.png](doc/images/panaro_l1d_1ghz_layout.png)).
+The earlier trials are in [runs/grade_trial.rst](runs/grade_trial.rst).
+
+A trial of the grade with both changes (t3, the flow of this commit's
+parents, built to global route in a cache folder of its own) places all 967
+signal pins as in the 900 MHz base (floorplan check: pins and macros as the
+reference) and balances the leaves to 296.0 to 341.3 ps at the tree stage
+(45.3 ps, with 175 delay buffers on early leaves against 17), with setup
++0.8 ps at SS after the tree's repair. T3_GRT
+
+Still open for release 1.2: a grade base built with the pin file and the
+new skew goal, its sign-off and checks, its ECO revision on a passing base,
+one release check of all four configurations as a single `make signoff`
+from a clean checkout, `make handoff` of all four, and `doc/release_1.2.rst`.
 
 ## Targets of the 900 MHz grade
 
@@ -225,11 +276,13 @@ sources, and rumur for the protocol models.
 | `make eco-nets` | the nets that the ECO revision rerouted, with their layers, against the base |
 | `make latency` | the directed latency run on the base and the patched RTL, compared outcome by outcome (`make latency-bad` shows the comparison failing on a planted one-cycle difference) |
 | `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
-| `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro) |
+| `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
+| `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the file that the 1 GHz grade's floorplan places them from (`constraints/panaro_l1d_pins.tcl`) |
+| `make grade-power` | power, leakage and SLVT share of both grades from their sign-off reports, per copy and for 96 copies (`runs/grade_power.txt`; `make grade-power-bad` shows it refusing a report without its leakage) |
 | `make signoff` | both grades to GDS side by side (8 and 7 threads), then `signoff` on all four configurations and the project's own checks |
 | `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
 | `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
-| `make layout-picture` | the small layout picture of the routed base |
+| `make layout-picture` | the small layout picture of the routed base (`doc/images/panaro_l1d_1ghz_layout.png` for the 1 GHz grade) |
 | `make drop-map` | the drop map of a sign-off run's IR reports |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make docs` | the documents in doc/ as HTML |
