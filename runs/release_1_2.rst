@@ -84,7 +84,7 @@ leakage at TT (estimate)           3.25 mW                     3.28 mW
 cells, cell area                   43,286, 6,764.7 um2         44,421, 6,918.9 um2
 wire length                        778,436 um                  805,318 um
 clock insertion at SS / FF         315.6 / 235.0 ps            349.0 / 259.6 ps
-clock skew at SS / FF              58.9 / 50.6 ps             **87.0** / 69.5 ps (limit
+clock skew at SS / FF              58.9 / 50.6 ps              87.0 / 69.5 ps (limit
                                                                80 ps: fails at SS)
 SLVT share                         9.6%                        13.8%
 hold loop at SS                    +269.7 ps                   +198.6 ps
