@@ -280,7 +280,10 @@ of the core's floorplan. Its port budgets keep each neighbor's share of the
 cycle: 401 ps in and 451 ps out on ``core_``, 550 ps on ``l2_``, 451 ps on
 ``tlb_``, with ``reg_`` and ``scan_`` as before. Its sign-off constraints are
 the same files read with ``SPEED_GRADE=1ghz``, and its stand-alone
-constraints name their grade. No view of the grade is delivered yet.
+constraints name their grade. Its pins are put back from the 900 MHz
+block's pin file (``constraints/panaro_l1d_pins.tcl``) after the stock pin
+placer; the grade layout of run ``release_1_2``, built before that, has 893
+pins elsewhere and must not be used. No view of the grade is delivered yet.
 
 Known weaknesses
 ----------------

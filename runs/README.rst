@@ -83,6 +83,7 @@ release_1_2, 900 ECO       routed, ECO         +7.4       0           +5.1      
 release_1_2, 1 GHz base    routed, repaired    +8.7       0           +3.1       0          0      6,919
 release_1_2, 1 GHz ECO     routed, ECO         +1.5       0           +3.1       0          0      6,919
 grade t3 (1 GHz)           clock tree          +0.8       0           +15.0      not run    none   not measured
+grade t3 (1 GHz)           global route        +16.0      0           +15.0      0          none   not measured
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were

@@ -159,3 +159,17 @@ signoff-level``) passed every step. The grade's failed on its base's
 ``frozen`` group and on the clock script's skew at SS, on both revisions.
 The latency comparison (``make latency``), run afterwards on the same
 build, passed: every outcome agrees with the ECO's rule.
+
+Trial t3
+--------
+
+The grade's flow with the pins put back and the 45 ps leaf goal, built in
+a cache folder of its own to global route with the committed settings
+(``make SPEED_GRADE=1ghz FLOW_WORK=... check-floorplan cts grt``, 7
+threads). The floorplan check finds all 967 signal pins and all 24 macros
+as in the 900 MHz base. At the tree stage the leaves span 296.0 to
+341.3 ps (45.3 ps) after 175 delay buffers on early leaves (17 in
+``release_1_2``) and one capture-leaf buffer (12), and setup is +0.8 ps at
+SS after the tree's repair. Global route has no overflow, and its repair
+ends at +16.0 ps setup at SS and +15.0 ps hold, with
+``u_pn_cache.line_index_q[1]`` still the worst endpoint. It was not routed.

@@ -159,7 +159,9 @@ parents, built to global route in a cache folder of its own) places all 967
 signal pins as in the 900 MHz base (floorplan check: pins and macros as the
 reference) and balances the leaves to 296.0 to 341.3 ps at the tree stage
 (45.3 ps, with 175 delay buffers on early leaves against 17), with setup
-+0.8 ps at SS after the tree's repair. T3_GRT
++0.8 ps at SS after the tree's repair. Its global route has no overflow,
+and its repair ends at +16.0 ps setup at SS and +15.0 ps hold (against
++10.4 ps in `release_1_2`); it has not been routed.
 
 Still open for release 1.2: a grade base built with the pin file and the
 new skew goal, its sign-off and checks, its ECO revision on a passing base,
