@@ -210,3 +210,124 @@ proc split_clock_leaves {} {
   }
   return [dict create cells $cells pins $pins]
 }
+
+# Latest rising arrival of clk at a pin at each corner, in ps, as a dict
+proc clock_arrivals {pin} {
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> corner]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {![dict exists $arrivals $corner] || $time > [dict get $arrivals $corner]} { dict set arrivals $corner $time }
+  }
+  $paths finish
+  return $arrivals
+}
+
+# Plan a split of the clock nets whose routed wire makes a sink late
+# The tree stage balances the sinks on wires estimated from placement. Once
+# routed, a clock net that the global router takes around a macro reaches
+# one of its loads far later than planned: in run grade_1ghz_2 the branch
+# net clk_branch_25_0 went 67 um north along the macro of data way 12 and
+# back down on M7 to a leaf 24 um from its driver, 83 ps of wire at SS, and
+# made its sink the latest by 45 ps (381.7 ps, limit 350 ps).
+#
+# At each corner, every sink later than the insertion limit, or than the
+# earliest sink plus the skew limit, each less the margin, is traced up its
+# drivers. The stage with the most wire delay on the way, from a driver's
+# output to its load's input, is taken if it reads more than
+# POST_ROUTE_CLOCK_DETOUR_WIRE ps and its net is a buffer's with other loads:
+# that load moves to a second buffer of the driver's master, with the same
+# input, placed at the load, as the leaf split does. The new net is a few
+# microns long, and the input net reaches the new buffer by its own route.
+proc plan_clock_detours {planned} {
+  set plan {}
+  set threshold $::env(POST_ROUTE_CLOCK_DETOUR_WIRE)
+  if {$threshold <= 0} { return $plan }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $::env(POST_ROUTE_CLOCK_DETOUR_MARGIN)
+
+  set sinks [all_registers -clock_pins]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+    lappend sinks $pin
+  }
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set sink_pins {}
+  foreach pin $sinks {
+    dict set sink_pins [get_full_name $pin] $pin
+    dict for {corner time} [clock_arrivals $pin] { dict set arrivals $corner [get_full_name $pin] $time }
+  }
+  if {[dict size $arrivals] == 0} { error "no arrival of clk at a clock sink" }
+
+  set moves {}
+  dict for {corner times} $arrivals {
+    set earliest [tcl::mathfunc::min {*}[dict values $times]]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set bound [expr {min($::env(POST_ROUTE_CLOCK_INSERTION) - $margin, $earliest + $::env(POST_ROUTE_CLOCK_SKEW) - $margin)}]
+    set late [dict filter $times script {name time} { expr {$time > $bound} }]
+    puts [format "Clock detours (%s): sinks %.1f to %.1f ps, %d later than %.1f ps" $corner $earliest $latest [dict size $late] $bound]
+    dict for {name time} $late {
+      # Trace the sink up its drivers, buffers by A and clock gates by CLK
+      set load [dict get $sink_pins $name]
+      set worst {}
+      for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"] {
+          set driver $candidate
+        }
+        if {$driver eq ""} break
+        set wire [expr {[dict get [clock_arrivals $load] $corner] - [dict get [clock_arrivals $driver] $corner]}]
+        if {$worst eq "" || $wire > [lindex $worst 0]} { set worst [list $wire $load $driver] }
+        set next ""
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          if {[get_name $input] in {A CLK}} { set next $input }
+        }
+        if {$next eq ""} break
+        set load $next
+      }
+      if {$worst eq ""} {
+        puts [format "Clock detours: sink %s (%.1f ps) has no driver, left" $name $time]
+        continue
+      }
+      lassign $worst wire load driver
+      if {$wire <= $threshold} {
+        puts [format "Clock detours: sink %s (%.1f ps at %s), its most wire %.1f ps into %s, left" $name $time $corner $wire [get_full_name $load]]
+        continue
+      }
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      set buffer [[sta::sta_to_db_pin $driver] getInst]
+      set inputs [llength [lsearch -all -inline -not [lmap iterm [$buffer getITerms] { $iterm isInputSignal }] 0]]
+      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]]
+      if {[$net getSigType] ne "CLOCK" || ![string match BUF* [[$buffer getMaster] getName]] || $inputs != 1 ||
+          [$net getNonDefaultRule] ne "NULL" || $loads < 2 || [$net getName] in $planned} {
+        puts [format "Clock detours: sink %s (%.1f ps at %s), %.1f ps of wire on %s, not a buffer's clock net with other loads, left" \
+          $name $time $corner $wire [$net getName]]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $load]
+      if {![dict exists $moves [$net getName] [$iterm getName]]} {
+        puts [format "Clock detours: sink %s (%.1f ps at %s): %.1f ps of wire on %s into %s, which moves to a buffer of its own" \
+          $name $time $corner $wire [$net getName] [$iterm getName]]
+      }
+      dict set moves [$net getName] [$iterm getName] [pin_center $iterm]
+    }
+  }
+
+  dict for {name loads} $moves {
+    set sum_x 0
+    set sum_y 0
+    dict for {pin center} $loads {
+      incr sum_x [lindex $center 0]
+      incr sum_y [lindex $center 1]
+    }
+    set center [list [expr {$sum_x / [dict size $loads]}] [expr {$sum_y / [dict size $loads]}]]
+    lappend plan [list $name $center [dict keys $loads]]
+    puts [format "Clock detours: %d loads of %s to a new buffer at (%.1f, %.1f)" [dict size $loads] $name \
+      [expr {[lindex $center 0] / double($dbu)}] [expr {[lindex $center 1] / double($dbu)}]]
+  }
+  puts "Clock detours: [llength $plan] nets to split"
+  return $plan
+}

@@ -199,3 +199,13 @@ export POST_ROUTE_REPAIR_RETRIES = 20
 # 8 ps inside the sign-off limit, because the split is judged on the routed
 # parasitics before the repair and its new wires are routed after it.
 export POST_ROUTE_CLOCK_SLEW_SPLIT = 52
+# Split a clock net whose routed wire makes a sink late (flow/clock_leaf_split.tcl):
+# sinks later than the clock limits less the margin, insertion and skew in ps,
+# are traced to their stage of most wire delay, which is split if over
+# POST_ROUTE_CLOCK_DETOUR_WIRE ps; 0 leaves the arrivals as routed. The
+# 900 MHz grade's routed tree kept 34 ps of insertion and 21 ps of skew
+# (run release_1_2b), so it is off here.
+export POST_ROUTE_CLOCK_DETOUR_WIRE = 0
+export POST_ROUTE_CLOCK_INSERTION = 350
+export POST_ROUTE_CLOCK_SKEW = 80
+export POST_ROUTE_CLOCK_DETOUR_MARGIN = 10

@@ -29,3 +29,11 @@ export CLOCK_CAPTURE_STEP = 20
 # spare flip-flop on an ungated leaf (262 ps) and the latest a gated PLRU set
 # (349.0 ps); the 15 ps taken off leave room for that growth.
 export CLOCK_SKEW_GOAL = 45
+
+# Post-route repair
+# Split the clock nets whose routed wire makes a sink late. The tree plans
+# no clock wire over about 33 ps at SS (the longest branch nets, 97 um, read
+# 32 ps in run grade_1ghz_2); there the branch net clk_branch_25_0 read
+# 83 ps into a leaf 24 um from its driver, routed around the macro of data
+# way 12, and its sink was the latest by 45 ps.
+export POST_ROUTE_CLOCK_DETOUR_WIRE = 40

@@ -390,6 +390,8 @@ if {$pin_net_reroute} {
 # Choose the clock leaves to split on their slew at TT
 source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
 set ::clock_split_plan [plan_clock_split [measure_clock_slew $::env(RESULTS_DIR)/$input.odb $spef_file round$previous]]
+# and the clock nets whose routed wire makes a sink late, by the same split
+set ::clock_split_plan [concat $::clock_split_plan [plan_clock_detours [lmap step $::clock_split_plan { lindex $step 0 }]]]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -417,7 +419,7 @@ if {$round > $::env(POST_ROUTE_REPAIR_ROUNDS) ||
   }
   dict for {name master} [dict merge $clock_cells [dict get $clock_split cells]] { [$block findInst $name] setDoNotTouch 0 }
   if {[llength $::clock_split_plan] > 0} {
-    puts "Clock leaf split: [llength $::clock_split_plan] leaves left over the threshold after the last round"
+    puts "Clock leaf split: [llength $::clock_split_plan] splits planned, for slew or a late sink, left after the last round"
   }
   puts "Post-route repair: ended after [expr {$round - 1}] rounds"
   write_db $::env(RESULTS_DIR)/5_route.odb
