@@ -799,6 +799,24 @@ own runs confirm or correct them (see the runs table).
    stages. With 45 ps, the same growth keeps the skew within 80 ps. The
    insertion delay at SS, 349.0 ps against 350 ps in that run, is not
    lowered by it and has no margin.
+#. A clock net whose routed wire makes a sink late is split after routing.
+   With the 45 ps goal the leaves spanned 46.2 ps at the tree stage, but in
+   run ``grade_1ghz_2`` the routed sinks spanned 114.6 ps at SS, from one
+   sink: the branch net ``clk_branch_25_0`` reached a leaf 24 um east of its
+   driver across the macro of data way 12 by running north to the macro's
+   top edge and back down 71 um on M7, 83 ps of wire at SS against at most
+   32 ps on the other branch nets of up to 97 um, and its sink came at 381.7 ps,
+   45 ps after the next one. The tree stage estimates wires from placement
+   and cannot see a route around a macro. Each round of the post-route
+   stage therefore takes the sinks later than the clock limits less 10 ps
+   (350 ps of insertion, or the earliest sink plus 80 ps) at SS and FF,
+   traces each to the stage with the most wire delay on its way, and, over
+   40 ps, moves that load to a second buffer of the driver's master placed
+   at the load, by the same edit as the split of leaves over the slew limit.
+   Only the grade turns it on; the 900 MHz tree kept 34 ps of insertion and
+   21 ps of skew at SS once routed. In trial ``grade_1ghz_3`` it split that
+   one net in the first round, and after that round's route the sinks
+   spanned 66.3 ps at SS (263.3 to 329.6 ps) and 56.1 ps at FF.
 
 Buffer trees and cloned drivers placed by their loads, and a placement
 region of lower density for the way select, are kept in reserve. They are
