@@ -89,6 +89,7 @@ release_1_2b, 900 ECO      routed, ECO         +7.4       0           +5.1      
 release_1_2b, 1 GHz base   routed, round 1     -3.4       -9.6        +0.4       0          0      stopped
 grade_1ghz_2, 1 GHz base   routed, repaired    +1.3       0           +7.2       0          0      6,964
 grade_1ghz_2, 1 GHz ECO    routed, ECO         +1.2       0           +7.2       0          0      6,964
+grade_1ghz_3, 1 GHz base   routed, round 1     -3.6       -3.6        +8.7       0          0      stopped
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -160,6 +161,9 @@ The records:
   with the comparison of each grade's clock arrivals at the tree stage and routed, and run
   grade_1ghz_2, its grade carried on with commit 545ca66 to SIGNOFF PASS with the clock script
   failing (insertion 381.7 ps, skew 114.6 ps at SS)
+- ``grade_1ghz_3.rst``: the trial of the split of clock nets whose routed wire makes a sink
+  late, on the grade build of ``release_1_2b``: one net split, and after the first post-route
+  round the sinks spanned 66.3 ps at SS (insertion 329.6 ps) and 56.1 ps at FF
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
