@@ -209,3 +209,7 @@ export POST_ROUTE_CLOCK_DETOUR_WIRE = 0
 export POST_ROUTE_CLOCK_INSERTION = 350
 export POST_ROUTE_CLOCK_SKEW = 80
 export POST_ROUTE_CLOCK_DETOUR_MARGIN = 10
+# Buffer, halfway to its load, the wire arc of most delay on each path that
+# the repair left failing, if over this many ps (flow/route_repair_edit.tcl)
+export POST_ROUTE_LONG_WIRE = 30
+export POST_ROUTE_LONG_WIRE_BUFFER = BUFx6f_ASAP7_75t_SL

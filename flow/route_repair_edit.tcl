@@ -196,6 +196,70 @@ proc buffer_slow_loads {cell label} {
   return $count
 }
 
+# Buffer the longest wire of each path that the repair left failing
+# The repair sizes, swaps threshold voltages and buffers on its estimate, but
+# put no repeater on a net of one load: in the 1 GHz grade of run
+# release_1_2c, the page-number walk into u_pn_cache.line_index_q[1] stayed
+# at -3.6 ps through three rounds, its last stage an OA31x2 (SLVT, the
+# largest size) driving one D pin 85 um away, 50.5 ps of wire delay and
+# 204 ps of slew at the pin, which took 45 ps of setup time. Each failing
+# endpoint's path is walked from pin to pin; its wire arc of most delay, if
+# over the threshold in ps, gets a buffer halfway between the driver and
+# that load. Held nets and cells, clock nets among them, are left.
+proc buffer_long_wires {cell threshold label} {
+  set corner [lindex $::env(CORNERS) 0]
+  set wires {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack -corner $corner] {
+    set previous ""
+    set worst ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        lassign $previous previous_pin previous_arrival
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [sta::sta_to_db_pin $previous_pin]
+        if {$iterm ne "NULL" && $driver ne "NULL" && [$driver isOutputSignal] && [$iterm isInputSignal] &&
+            [$iterm getNet] eq [$driver getNet]} {
+          set delay [expr {$arrival - $previous_arrival}]
+          if {$worst eq "" || $delay > [lindex $worst 0]} { set worst [list $delay $pin $iterm $driver] }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+    if {$worst eq ""} continue
+    lassign $worst delay pin iterm driver
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$delay <= $threshold} {
+      puts [format "%s: %s at %.1f ps, its longest wire %.1f ps into %s, left" $label $endpoint [get_property $path_end slack] $delay [get_full_name $pin]]
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      puts [format "%s: %s at %.1f ps, %.1f ps of wire on held net %s, left" $label $endpoint [get_property $path_end slack] $delay [$net getName]]
+      continue
+    }
+    if {[dict exists $wires [$iterm getName]]} continue
+    dict set wires [$iterm getName] [list $pin $driver $delay $endpoint [get_property $path_end slack]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  dict for {name wire} $wires {
+    lassign $wire pin driver delay endpoint slack
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set center [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -net $net -buffer_cell $cell -load_pins [list $pin] -location $center \
+      -buffer_name long_wire_buf -net_name long_wire
+    puts [format "%s: %s at %.1f ps, %.1f ps of wire on %s into %s, buffered at (%.1f, %.1f)" \
+      $label $endpoint $slack $delay [get_full_name $net] $name {*}$center]
+    incr count
+  }
+  return $count
+}
+
 # Logic cells around the markers that the detailed route left
 # The route's report gives each marker's box. Every placed cell within the
 # margin of a marker is returned, apart from the clock network's cells,
@@ -466,6 +530,15 @@ repair -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -repair_tns 100 \
 repair -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 1 -skip_pin_swap -skip_buffer_removal -verbose
 report_round "$round (repaired, estimate)"
+
+# Buffer the longest wire of each path still failing, and size again
+if {[buffer_long_wires $::env(POST_ROUTE_LONG_WIRE_BUFFER) $::env(POST_ROUTE_LONG_WIRE) "Round $round"] > 0} {
+  repair -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  repair -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -setup_margin 0 \
+    -max_buffer_percent 1 -skip_pin_swap -skip_buffer_removal -verbose
+  report_round "$round (long wires, estimate)"
+}
 
 # Split the chosen clock leaves after the repair
 # Estimating the new clock nets inside the repair crashed OpenROAD in
