@@ -283,13 +283,15 @@ the same files read with ``SPEED_GRADE=1ghz``, and its stand-alone
 constraints name their grade. Its pins are put back from the 900 MHz
 block's pin file (``constraints/panaro_l1d_pins.tcl``) after the stock pin
 placer; the grade layout of run ``release_1_2``, built before that, has 893
-pins elsewhere and must not be used. The grade layout of run
-``grade_1ghz_2`` has every pin, the outline, the macros and the layers V7
-to M9 as the 900 MHz block (the sign-off command's frozen check), but its
-clock insertion (381.7 ps at SS) and skew (114.6 ps) are over the block's
-limits of 350 and 80 ps, so a core balanced to the 900 MHz block's clock
-latency would see the grade's registers up to about 66 ps later. No view of
-the grade is delivered yet.
+pins elsewhere and must not be used. The grade layout of release check
+``release_1_2c`` has every pin, the outline, the macros and the layers V7
+to M9 as the 900 MHz block (the sign-off command's frozen check), and its
+clock meets the block's limits (insertion 329.5 ps at SS and 244.3 ps at
+FF, skew 66.2 and 56.1 ps), so a core balanced to the 900 MHz block's
+clock latency (315.6 ps at SS) sees the grade's registers up to about
+14 ps later at SS. That layout misses setup at SS by 3.6 ps on one
+register of the page-number walk and is not signed off. No view of the
+grade is delivered yet.
 
 Known weaknesses
 ----------------

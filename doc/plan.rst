@@ -817,6 +817,16 @@ own runs confirm or correct them (see the runs table).
    21 ps of skew at SS once routed. In trial ``grade_1ghz_3`` it split that
    one net in the first round, and after that round's route the sinks
    spanned 66.3 ps at SS (263.3 to 329.6 ps) and 56.1 ps at FF.
+#. The longest wire of a path that the post-route repair leaves failing is
+   buffered. The repair's moves put no repeater on a net of one load, and in
+   release check ``release_1_2c`` the page-number walk into
+   ``u_pn_cache.line_index_q[1]`` stayed at -3.6 ps through three rounds,
+   its last gate (an OA31x2, SLVT, the largest size) driving one D pin 85 um
+   away through 50.5 ps of wire. After each round's repair, every endpoint
+   still failing has its wire arc of most delay, if over 30 ps, buffered
+   halfway, and sizing and hold repair run again. In trial ``grade_1ghz_4``
+   one such round on that layout read +6.0 ps once routed. The 900 MHz
+   grade's rounds leave no endpoint failing after the repair.
 
 Buffer trees and cloned drivers placed by their loads, and a placement
 region of lower density for the way select, are kept in reserve. They are
