@@ -90,6 +90,11 @@ release_1_2b, 1 GHz base   routed, round 1     -3.4       -9.6        +0.4      
 grade_1ghz_2, 1 GHz base   routed, repaired    +1.3       0           +7.2       0          0      6,964
 grade_1ghz_2, 1 GHz ECO    routed, ECO         +1.2       0           +7.2       0          0      6,964
 grade_1ghz_3, 1 GHz base   routed, round 1     -3.6       -3.6        +8.7       0          0      stopped
+release_1_2c, 900 base     routed, repaired    +7.4       0           +4.7       0          0      6,765
+release_1_2c, 900 ECO      routed, ECO         +7.4       0           +5.1       0          0      6,765
+release_1_2c, 1 GHz base   routed, repaired    -3.6       -3.6        +8.7       0          0      6,964
+grade_1ghz_4, 1 GHz base   routed, repaired    +6.0       0           +8.7       0          0      6,964
+grade_1ghz_4, 1 GHz ECO    routed, ECO         +6.0       0           +8.6       0          0      6,964
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -164,6 +169,12 @@ The records:
 - ``grade_1ghz_3.rst``: the trial of the split of clock nets whose routed wire makes a sink
   late, on the grade build of ``release_1_2b``: one net split, and after the first post-route
   round the sinks spanned 66.3 ps at SS (insertion 329.6 ps) and 56.1 ps at FF
+- ``release_1_2c.rst``: the third release check at commit c0cbae6: the 900 MHz grade passed
+  every step again; the 1 GHz grade's clock met its limits (329.5 ps, 66.2 ps at SS) and its base
+  failed setup at SS by 3.6 ps on one endpoint that the post-route repair could not buffer; its
+  ECO steps did not run
+- ``grade_1ghz_4.rst``: the trial of the buffer on the longest wire of a path left failing, one
+  post-route round on the finished route of ``release_1_2c``'s grade, then its sign-off
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
@@ -185,11 +196,12 @@ use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_co
 1 GHz grade base of ``release_1_2``, ``release_1_2_groups.txt`` the worst endpoint of each of its
 path groups, ``eco_nets_spare_1ghz.txt`` its ECO revision's spares and nets, and ``grade_power.txt``
 the power, leakage and SLVT share of both grades (``make grade-power``, now from the 900 MHz base
-of ``release_1_2b`` and the grade base of ``grade_1ghz_2``). ``setup_ss_1ghz_grade_1ghz_2.txt`` and
+and the grade base of ``release_1_2c``). ``setup_ss_1ghz_grade_1ghz_2.txt`` and
 ``hold_ff_1ghz_grade_1ghz_2.txt`` are the worst paths of the grade base of ``grade_1ghz_2``, and
 ``eco_nets_spare_1ghz_grade_1ghz_2.txt`` its ECO revision's spares and nets,
-``clock_shift.txt`` the per-branch comparison of clock arrivals at the tree stage and routed
+``setup_ss_1ghz_release_1_2c.txt`` and ``hold_ff_1ghz_release_1_2c.txt`` are the worst paths of
+the grade base of ``release_1_2c``, ``clock_shift.txt`` the per-branch comparison of clock arrivals at the tree stage and routed
 (``make clock-shift``) on the bases of ``release_1_2`` and ``grade_1ghz_2``.
 
-``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision of the 900 MHz grade (both from ``release_1_2``, commit b15c048, and the same in ``release_1_2b``), written by ``make signoff-level SIGNOFF_ARGS=--record``; the 1 GHz grade has no recorded run, since it is not signed off (its base of ``grade_1ghz_2`` passes the sign-off command but fails the clock script), and its rows are not committed; the
+``signoff.csv`` holds the main figures of the latest recorded sign-off run of each revision of the 900 MHz grade (both from ``release_1_2``, commit b15c048, and the same in ``release_1_2b`` and ``release_1_2c``), written by ``make signoff-level SIGNOFF_ARGS=--record``; the 1 GHz grade has no recorded run, since it is not signed off (its base of ``release_1_2c`` fails the sign-off command on setup), and its rows are not committed; the
 sign-off command compares later runs with it.

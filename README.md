@@ -46,32 +46,35 @@ commit 5ba0b8f ([doc/release_1.0.rst](doc/release_1.0.rst)).
 - The pending list (now `tb/pending`, since the testbench and reference
   model are locked) holds no 900 MHz item.
 
-Release 1.2, which adds the 1 GHz grade, is not made. Two release checks
-have been run, each `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout with an empty `build/`, both grades side by side:
+Release 1.2, which adds the 1 GHz grade, is not made. Three release
+checks have been run, each `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout with an empty `build/`, both grades side by side (8 and 7
+threads):
 
 - Run `release_1_2` at commit b15c048
   ([runs/release_1_2.rst](runs/release_1_2.rst)) did not complete as one
   run: the grade's GDS merge ran beside the finish step under `make
-  signoff`'s `-j 2` and failed (fixed in commit c3d58c4, the stock flow's
-  make now runs with `-j1`), so each grade's sign-off was run on its own at
-  the same commit in the same checkout. `make handoff` was not run on that
-  build.
+  signoff`'s `-j 2` and failed (fixed in commit c3d58c4).
 - Run `release_1_2b` at commit 455ce1e
-  ([runs/release_1_2b.rst](runs/release_1_2b.rst)) ran every 900 MHz step,
-  and every one passed with the same figures as `release_1_2`, the latency
-  comparison too; `make handoff` then wrote and checked the 900 MHz views.
-  The grade's post-route stage stopped in its second round: a clock gate's
-  SE pin read 349.8 ps against the 320 ps slew limit, and the buffer for it
-  was refused because the stage holds the clock gates (RSZ-3017). Commit
-  545ca66 lifts the hold for that buffer alone. `make signoff` reported
-  `1ghz:finish` as the one failed step.
+  ([runs/release_1_2b.rst](runs/release_1_2b.rst)): every 900 MHz step
+  passed; the grade's post-route stage stopped on a held clock gate
+  (RSZ-3017, fixed in commit 545ca66).
+- Run `release_1_2c` at commit c0cbae6
+  ([runs/release_1_2c.rst](runs/release_1_2c.rst)): every 900 MHz step
+  passed again with the same figures. The grade's clock now meets its
+  limits (insertion 329.5 ps at SS, skew 66.2 ps at SS and 56.1 ps at FF),
+  but its base fails the sign-off command's `slack` group by 3.6 ps of
+  setup at SS on one endpoint of the page-number walk
+  (`u_pn_cache.line_index_q[1]`), which the post-route repair left failing
+  through three rounds. Commit 5bc79d7 buffers that kind of wire; tried on
+  this run's layout (`grade_1ghz_4`), it met setup (+6.0 ps at sign-off)
+  but its new route left one spacing violation beside the clock trunk, and
+  it has not been built by a release check. `make handoff` was not run on this build.
 
 The 900 MHz revisions were closed again in run `release_1_2` with the flow
-of commit b15c048, which changes the access-error recovery, the constraints
-(a table of speed grades, 900 MHz values unchanged) and steps that only the
-grade turns on, and once more, to the same figures, in run `release_1_2b`
-at commit 455ce1e:
+of commit b15c048, and to the same figures in runs `release_1_2b` (commit
+455ce1e) and `release_1_2c` (commit c0cbae6), whose flow changes only steps
+that the 900 MHz grade does not turn on or that find nothing to do there:
 
 - Base: SIGNOFF PASS, 28 groups passing. The clock script (315.6 ps
   insertion at SS, 58.9 ps skew), the hold loop (+269.7 ps), the scan shift,
@@ -79,15 +82,12 @@ at commit 455ce1e:
   against `release_1_1b`: setup at SS +7.4 ps (was +7.7), hold at FF +4.7 ps
   (was +4.9), clock slew at TT 49.0 ps (was 49.3), wire length 778,436 um
   (was 778,433); power (108.36 mW), IR drop, cells and area are unchanged.
-  The access error was met once in the post-route stage, and the next
-  session cleared the pin's own net alone and routed to no marker.
 - ECO: SIGNOFF PASS, 29 groups passing, `frozen` (`base_layers` among
   them) and `goals` with them: 21 spare cells connected, 44 nets routed
-  again and one more moved by the router, no marker after the first
-  session, no cell added or moved. Setup +7.4 ps, hold +5.1 ps (was +5.3),
-  the hold loop +269.3 ps, the clock script, scan shift and four-state check
-  pass. The latency comparison of the two revisions (`make latency`), run
-  afterwards on the same build, passes.
+  again and one more moved by the router, no cell added or moved. Setup
+  +7.4 ps, hold +5.1 ps (was +5.3), the hold loop +269.3 ps, the clock
+  script, scan shift and four-state check pass, and so does the latency
+  comparison of the two revisions (`make latency`).
 
 The table of the 900 MHz grade below still gives `release_1_1b`'s figures.
 
@@ -114,80 +114,100 @@ with a review of that section. Its bench passes at 1.0 ns, and CI places it
 and runs the early sign-off and the floorplan check on it, with its macros
 and now its pins compared with the 900 MHz placement.
 
-It is not signed off, and `tb/pending` lists it. Its latest base, run
-`grade_1ghz_2` ([runs/release_1_2b.rst](runs/release_1_2b.rst)), is the
-grade of `release_1_2b` carried on from its post-route stage with commit
-545ca66 in a copy of that run's build (no release check). It passes the
-sign-off command and fails the clock script:
+It is not signed off, and `tb/pending` lists it. Its latest base built by
+a release check, run `release_1_2c` at commit c0cbae6
+([runs/release_1_2c.rst](runs/release_1_2c.rst)), fails the sign-off
+command on setup alone and passes every project check:
 
-- SIGNOFF PASS of `signoff/panaro_l1d_1ghz.toml`, 29 groups passing, among
-  them `frozen` against the 900 MHz base with 0 changes of ports, pins, pin
-  order, outline and the layers V7 to M9, so its layout fits the 900 MHz
-  block's place (its clock latency does not, see below). Setup +1.3 ps at SS, hold +7.2 ps at FF.
-- The floorplan check (all 967 signal pins and 24 macros as in the 900 MHz
-  base, the spare islands), the hold loop at SS (+203.9 ps), the SLVT share
-  (14.9%), the scan shift and the four-state check pass.
-- Clock insertion at SS 381.7 ps against 350 ps, and skew 114.6 ps at SS
-  and 104.1 ps at FF against 80 ps: fail.
+- SIGNOFF FAIL of `signoff/panaro_l1d_1ghz.toml`: 28 groups pass, `slack`
+  fails with setup -3.6 ps at SS (func) on
+  `u_pn_cache.pn_row_q[111]` to `u_pn_cache.line_index_q[1]`, the one
+  failing endpoint of 19,091; hold +8.7 ps at FF. `frozen` against the
+  900 MHz base passes with 0 changes of ports, pins, pin order, outline and
+  the layers V7 to M9.
+- The clock script passes: insertion 329.5 ps at SS and 244.3 ps at FF,
+  skew 66.2 ps at SS and 56.1 ps at FF, SLVT 14.9% (6,665 of 44,662 cells).
+  The floorplan check (all 967 signal pins and 24 macros as in the 900 MHz
+  base, the spare islands), the hold loop at SS (+200.8 ps), the scan shift
+  and the four-state check pass.
+- The grade's ECO revision was not made in this run: its sign-off target
+  was stopped by a stray `kill` after the base's floorplan check (see the
+  run record).
 
-The grade's ECO revision on that base, by the same script (21 spares and
-44 nets found by query, 5 more nets moved by the router, no marker;
-[runs/eco_nets_spare_1ghz_grade_1ghz_2.txt](runs/eco_nets_spare_1ghz_grade_1ghz_2.txt)):
-SIGNOFF PASS of `signoff/panaro_l1d_1ghz_eco.toml`, 29 groups passing,
-`frozen` with `base_layers` and `goals` (0 cells added, 0 moved) among them,
-equivalence proved against the patched synthesis; setup +1.2 ps, hold
-+7.2 ps, the hold loop +203.4 ps, the scan shift and the four-state check
-pass; the clock script fails as on its base (381.6 ps, 114.6 ps).
+The clock took three attempts. With the 900 MHz grade's leaf goal of 60 ps
+(`release_1_2`) the skew at SS was 87.0 ps; with 45 ps (`grade_1ghz_2`) the
+leaves spanned 46.2 ps at the tree stage but the routed sinks 114.6 ps, and
+the insertion was 381.7 ps, from one sink
+([runs/release_1_2b.rst](runs/release_1_2b.rst),
+[runs/clock_shift.txt](runs/clock_shift.txt)): the branch net
+`clk_branch_25_0` reached a leaf 24 um from its driver, across the macro of
+data way 12, by a route to the macro's top edge and back down on M7, 83 ps
+of wire at SS. The tree stage estimates wires from placement and cannot see
+that. Commit c0cbae6 acts on the routed clock instead: each post-route round
+traces the sinks later than the clock limits less 10 ps, at SS and FF, to
+their stage of most wire delay and, over 40 ps, moves that load to a second
+buffer of the driver's master placed at it. In trial `grade_1ghz_3`
+([runs/grade_1ghz_3.rst](runs/grade_1ghz_3.rst)) and again in
+`release_1_2c` it split that one net in the first round, and the sinks then
+spanned 66.3 ps at SS.
 
-The grade's clock has now missed in two attempts. With the 900 MHz grade's
-leaf goal of 60 ps (`release_1_2`) its skew at SS was 87.0 ps (insertion
-349.0 ps); with the goal at 45 ps (`grade_1ghz_2`) the leaves spanned
-46.2 ps at the tree stage and 114.6 ps once routed. `make clock-shift`
-compares each sink's clock arrival at the tree stage with the routed one,
-per branch ([runs/clock_shift.txt](runs/clock_shift.txt)): every branch of
-the 900 MHz tree came out 15 to 20 ps earlier once routed, while in the
-grade a few long clock nets gained 22 to 88 ps, the north-east tap's net to
-its clock-gate drivers and the branch nets of the way select's capture
-trees, and the grade's global route already had those detours (up to 228 um
-of guides with 71 um on M7, against 136 um in the 900 MHz base). The tree
-stage's estimate cannot see them, so its goal is the wrong lever. A third
-attempt has to act on the routed or globally routed clock: shorter clock
-branch nets in the grade, and a balance of the tree on the global route's
-parasitics or on the routed layout by a scripted ECO stage.
+The setup miss is new in `release_1_2c`: the endpoint was the worst of
+`grade_1ghz_2` too, at +1.3 ps, and here the repair left it at -3.6 ps in
+all three rounds. Its last gate, an OA31x2 (SLVT, the largest size), drives
+one D pin 85 um away through 50.5 ps of wire, and the repair's moves put no
+repeater on a net of one load. Commit 5bc79d7 adds a step to each round:
+every endpoint still failing after the repair has its wire arc of most
+delay, over 30 ps, buffered halfway, and sizing and hold repair run again.
+Trial `grade_1ghz_4` ([runs/grade_1ghz_4.rst](runs/grade_1ghz_4.rst)) ran
+one such round on the finished route of `release_1_2c`: +6.0 ps at SS once
+routed, and the sign-off command's `slack` group passes on that layout
+(setup +6.0 ps, hold +8.7 ps), as do `frozen`, the clock script (329.1 ps,
+skew 65.8 ps at SS and 55.8 ps at FF), the hold loop (+200.8 ps), the scan
+shift, the four-state check and the floorplan check. But the sign-off
+command's `routing` group fails on that layout: one Metal Spacing violation
+on M6 between the new buffer's input net and the clock trunk
+(`clk_trunk_1`), which the route session's detailed route did not report.
+Its ECO revision, by the same script (21 spares, 44 nets, no marker),
+passes `frozen`, `goals`, `equiv` and `slack` (+6.0 ps), the clock script
+and the hold loop (+198.9 ps), and fails `routing` on the same violation,
+which it keeps with the base's layers.
 
-| Grade figure | 900 MHz base, `release_1_2b` | 1 GHz base, `release_1_2` | 1 GHz base, `grade_1ghz_2` |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `frozen` (pins) | SIGNOFF PASS |
-| Setup at SS, func | +7.4 ps | +8.7 ps | +1.3 ps |
-| Hold at FF | +4.7 ps | +3.1 ps | +7.2 ps |
-| Clock insertion at SS | 315.6 ps | 349.0 ps | 381.7 ps (fails 350 ps) |
-| Clock skew at SS / FF | 58.9 / 50.6 ps | 87.0 / 69.5 ps (fails 80 ps) | 114.6 / 104.1 ps (fails 80 ps) |
-| Hold loop at SS | +269.7 ps | +198.6 ps | +203.9 ps |
-| SLVT share | 9.6% | 13.8% | 14.9% |
-| Power at TT, workload (estimate) | 108.36 mW | 116.51 mW | 117.06 mW (+8.70 mW, +8.0%) |
-| Leakage at TT (estimate) | 3.25 mW | 3.28 mW | 3.29 mW (+0.04 mW) |
-| 96 copies: power / leakage | 10.40 W / 312.1 mW | 11.19 W / 315.0 mW | 11.24 W / 316.1 mW |
-| Cells, area | 43,286, 6,764.7 um2 | 44,421, 6,918.9 um2 | 44,661, 6,964.3 um2 |
+| Grade figure | 900 MHz base, `release_1_2c` | 1 GHz base, `grade_1ghz_2` | 1 GHz base, `release_1_2c` | 1 GHz base, `grade_1ghz_4` (trial) |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: `slack` | SIGNOFF FAIL: `routing` (1 spacing violation), `record` (no recorded row) |
+| Setup at SS, func | +7.4 ps | +1.3 ps | -3.6 ps | +6.0 ps |
+| Hold at FF | +4.7 ps | +7.2 ps | +8.7 ps | +8.7 ps |
+| Clock insertion at SS / FF | 315.6 / 235.0 ps | 381.7 / 292.8 ps (fails 350 ps) | 329.5 / 244.3 ps | 329.1 / 244.1 ps |
+| Clock skew at SS / FF | 58.9 / 50.6 ps | 114.6 / 104.1 ps (fails 80 ps) | 66.2 / 56.1 ps | 65.8 / 55.8 ps |
+| Hold loop at SS | +269.7 ps | +203.9 ps | +200.8 ps | +200.8 ps |
+| SLVT share | 9.6% | 14.9% | 14.9% | 14.9% |
+| Power at TT, workload (estimate) | 108.36 mW | 117.06 mW | 117.04 mW (+8.68 mW, +8.0%) | 117.04 mW |
+| Leakage at TT (estimate) | 3.25 mW | 3.29 mW | 3.29 mW (+0.04 mW) | |
+| 96 copies: power / leakage | 10.40 W / 312.1 mW | 11.24 W / 316.1 mW | 11.24 W / 316.1 mW | |
+| Cells, area | 43,286, 6,764.7 um2 | 44,661, 6,964.3 um2 | 44,662, 6,964.3 um2 | 44,663, 6,964.5 um2 |
 
 Power and leakage come from `make grade-power`
-([runs/grade_power.txt](runs/grade_power.txt), 900 MHz base of
-`release_1_2b` against the grade base of `grade_1ghz_2`); of the 8.70 mW,
-6.54 mW is the SRAM macros' power at the higher clock rate, 0.99 mW the
-clock network's (the grade's tree carries 175 delay buffers on early
-leaves) and the rest the other standard cells'. The leakage figure barely
-moves with the SLVT share, since the macros' views carry most of it. The
-grade's worst paths of `grade_1ghz_2`
-([runs/setup_ss_1ghz_grade_1ghz_2.txt](runs/setup_ss_1ghz_grade_1ghz_2.txt),
-[runs/hold_ff_1ghz_grade_1ghz_2.txt](runs/hold_ff_1ghz_grade_1ghz_2.txt))
-and its layout picture
+([runs/grade_power.txt](runs/grade_power.txt), the two bases of
+`release_1_2c`); of the 8.68 mW that the grade costs per copy, 6.54 mW is
+the SRAM macros' power at the higher clock rate, 0.97 mW the clock
+network's and the rest the other standard cells'; over the chip's 96
+copies that is 0.83 W more (11.24 W against 10.40 W) and 4.0 mW more
+leakage (316.1 against 312.1 mW). The leakage barely moves with the SLVT
+share (9.6% to 14.9%), since the macros' views carry most of it. The worst
+paths of the grade base of `release_1_2c`
+([runs/setup_ss_1ghz_release_1_2c.txt](runs/setup_ss_1ghz_release_1_2c.txt),
+[runs/hold_ff_1ghz_release_1_2c.txt](runs/hold_ff_1ghz_release_1_2c.txt))
+and the layout picture of the trial base of `grade_1ghz_4`
 ([doc/images/panaro_l1d_1ghz_layout.png](doc/images/panaro_l1d_1ghz_layout.png))
-are recorded; those of `release_1_2` stay in `runs/`, and the earlier
-trials are in [runs/grade_trial.rst](runs/grade_trial.rst).
+are recorded; those of the earlier runs stay in `runs/`.
 
-Still open for release 1.2: the grade's clock insertion and skew (a third
-attempt), then its base and ECO signed off with every check, one release
-check of all four configurations as a single `make signoff` from a clean
-checkout, `make handoff` of all four, and `doc/release_1.2.rst`.
+Still open for release 1.2: the cause of the spacing violation that the
+trial's new route left beside the clock trunk, and a check of the routed
+layout in the post-route stage that finds what the sign-off command's
+`routing` group finds; then a release check at a commit with both, as one
+`make signoff` of all four configurations from a clean checkout, with the
+grade's base and ECO signed off and every check passing, `make handoff` of
+all four, and `doc/release_1.2.rst`.
 
 ## Targets of the 900 MHz grade
 
