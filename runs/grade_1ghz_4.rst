@@ -57,9 +57,16 @@ two failing:
   net from the OA31x2 to the new buffer, and the clock trunk's net
   ``clk_trunk_1``, over 0.84 um at (152.7 to 153.6, 117.9 to 118.0) um. The
   route session's detailed route had reported no marker, so the flow's own
-  check does not see it. The trunk carries the wide-spacing wiring rule,
-  and the sign-off check holds it to the LEF's spacing; why the router's
-  check and the sign-off check disagree on this pair is not yet known.
+  check does not see it. The trunk carries the wiring rule of
+  ``flow/cts_prepare.tcl`` on M6 and M7, three times the width (0.096 um)
+  and twice the spacing (0.064 um). The kit's LEF asks 0.072 um beside a
+  wire wider than 0.033 um on those layers (its spacing table), and the
+  violation's box is exactly 0.064 um high: the router kept the rule's
+  spacing beside the trunk, which is less than the LEF's spacing for the
+  rule's own width, and the sign-off check holds the trunk to the LEF. A
+  rule of at least 0.072 um of spacing on M6 and M7 would remove the
+  conflict; it changes the trunk's wiring in both grades, so it has not
+  been made yet.
 * ``record``: ``runs/signoff.csv`` has no row of the grade (its rows are not
   committed, since it is not signed off), and this run was made without
   ``--record``. It is not a finding on the layout.

@@ -201,10 +201,13 @@ and the layout picture of the trial base of `grade_1ghz_4`
 ([doc/images/panaro_l1d_1ghz_layout.png](doc/images/panaro_l1d_1ghz_layout.png))
 are recorded; those of the earlier runs stay in `runs/`.
 
-Still open for release 1.2: the cause of the spacing violation that the
-trial's new route left beside the clock trunk, and a check of the routed
-layout in the post-route stage that finds what the sign-off command's
-`routing` group finds; then a release check at a commit with both, as one
+Still open for release 1.2: the spacing violation beside the clock trunk.
+Its cause is in the trunk's wiring rule, three times the width and twice
+the spacing on M6 and M7 (0.096 and 0.064 um), while the kit's LEF asks
+0.072 um beside a wire that wide; the router kept the rule's 0.064 um, the
+violation's gap. The rule's spacing has to rise to at least 0.072 um, which
+changes the trunk's wiring in both grades, so the 900 MHz revisions are
+closed again with it. Then a release check at a commit with it and 5bc79d7, as one
 `make signoff` of all four configurations from a clean checkout, with the
 grade's base and ECO signed off and every check passing, `make handoff` of
 all four, and `doc/release_1.2.rst`.
