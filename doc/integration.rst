@@ -54,7 +54,7 @@ path.
 
 ``reg_clk`` enters on the south edge and runs at 100 MHz, asynchronous to
 ``clk``. Every crossing between the two clocks is synchronized inside the
-block.
+block. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0.
 
 Resets
 ------
@@ -71,9 +71,11 @@ All three resets are synchronous and active low, each on its own clock:
    its tag and page-number arrays in a 64-cycle sweep.
 
 Requests from the core during the sweep are replayed, and the ``l2_`` and
-``tlb_`` inputs and the register port accept nothing until it ends. Nothing
-on your side needs to wait for the sweep, because the core replays its
-requests and the other ports keep their ready or acknowledge at 0.
+``tlb_`` inputs and the register port accept nothing until it ends. After
+every core reset, the core must present no request in cycles r+60 to r+63,
+where r is the first cycle in which ``core_rst_n`` is 1 at the pin. Their
+replays open no window, so a request presented after the sweep would take
+effect ahead of them.
 
 After power-up, ``core_rst_n`` alone resets the cache with the core. It
 discards every line, dirty ones included, so software that needs them must
@@ -116,15 +118,15 @@ Power
 -----
 
 The block's static IR drop limit is 2% on each rail, counted from the bump
-pads down to the cells. Drops add across levels, so the chip's package and
-bump plan must keep their own share outside that 2%. The block's analysis
-assumes bump pads of 16 um in columns 50 um apart, with VDD and VSS
-alternating every 25 um in a column, one column over the tag banks in the
-middle of the block, and 25 pads for each rail. Each pad feeds the M9 straps
-beneath it. With that plan the grid reads 1.21% on VDD and 0.96% on VSS
-(run ``release_1_1b``, both revisions, estimate), which leaves the chip about 0.79% of each
-rail's 2% for the package and bumps. Place your bumps on the same array, or
-rerun the block's analysis with yours: a sparser plan raises the drop.
+pads down to the cells. Drops add across levels, so the package and bumps
+share that 2% with the block. The block's analysis assumes bump pads of 16 um
+in columns 50 um apart, with VDD and VSS alternating every 25 um in a column,
+one column over the tag banks in the middle of the block, and 25 pads for each
+rail. Each pad feeds the M9 straps beneath it. With that plan the grid reads
+1.21% on VDD and 0.96% on VSS (run ``release_1_1b``, both revisions,
+estimate), which leaves the chip about 0.79% of each rail's 2% for the package
+and bumps. Place your bumps on the same array, or rerun the block's analysis
+with yours: a sparser plan raises the drop.
 
 For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 0.4 mW for each fakeram7_64x28 and 1.5 mW for the fakeram7_64x256, which is

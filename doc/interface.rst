@@ -25,6 +25,8 @@ Port               Dir  Width  Meaning
 ``reg_rst_n``      in   1      register-port reset, synchronous to ``reg_clk``, active low
 =================  ===  =====  ====================================================
 
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0.
+
 Core request and response (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -182,9 +184,9 @@ the replayed requests again in program order, oldest first, from cycle t+5
 on, without waiting for the outcomes of the younger ones. A request presented in cycles t+1 to t+4 opens no window of its own,
 even when it also has a reason of its own, so the requests that you present
 again from t+5 are not caught by it. Replays during a core reset and its sweep
-open no window either. Because of this rule, a younger access can never take
-effect ahead of an older one that was replayed, and the accesses that take
-effect do so in the order in which you presented them.
+open no window either (see `Resets`_). Because of this rule, a younger access
+can never take effect ahead of an older one that was replayed, and the
+accesses that take effect do so in the order in which you presented them.
 
 A request is replayed for its own reason when:
 
@@ -195,7 +197,7 @@ A request is replayed for its own reason when:
   ``miss`` decision (so it was at stages P1 or P2);
 * it is a store at P1 to P3 while background work on its set runs, from the
   read of the tag row to its write, or while a fill beat is written to its
-  set;
+  set, unless it is held at P3;
 * the core reset sweep is running (see `Resets`_).
 
 A load presented in the cycle that is the store-write slot of an earlier
@@ -306,7 +308,7 @@ line's tag has been written.
 in which it is written, so the cache takes at most one beat every two cycles.
 The write of a beat in cycle w replays the request presented in cycle w-1,
 which loses the array, and every store to the fill's set presented in cycles
-w-3 to w-2 (see `The replay rule`_).
+w-3 to w-2, unless it is held (see `The replay rule`_).
 
 Replacement
 ~~~~~~~~~~~
@@ -317,15 +319,16 @@ from node n to node 2n + b, where b is the node's bit, and after four steps
 node 16 + w names way w. So a bit of 1 points at the upper half of the ways
 below it. Every access that gets ``done`` and every held access that
 completes sets the four nodes on its way's path to point away from that way.
-A core reset clears every bit. An invalid way, the lowest-numbered one, is
-always chosen ahead of the tree.
+A core reset clears every bit. With fewer than 16 ways, a node whose upper
+half holds no way keeps its bit at 0. An invalid way, the lowest-numbered
+one, is always chosen ahead of the tree.
 
-The DTLB replaces the entry with the same VPN if there is one, else the
+The DTLB replaces a valid entry with the same VPN if there is one, else the
 lowest-numbered invalid entry, else the entry that a round-robin pointer
 names. The pointer starts at entry 0 after a core reset and moves to the next
 entry after each replacement that uses it. A DTLB miss sends exactly one
-``tlb_miss``, and a second one only when a shootdown of its VPN discarded the
-refill.
+``tlb_miss``, and a second one only when a shootdown of its VPN dropped the
+refill or its DTLB write.
 
 Write-backs
 ~~~~~~~~~~~
@@ -380,9 +383,12 @@ Page-number cache
 
 Every tag and DTLB entry holds an 8-bit pointer {PN set, PN way} into a
 256-entry, 4-way page-number cache, whose PN set is PPN[5:0] XOR PPN[11:6].
-A DTLB refill looks its PPN up there. On a miss an entry is allocated: an
-invalid one first, then one whose count of resident lines is zero, and only
-then a non-empty one. Before an entry is reused, every DTLB entry that holds
+A DTLB refill looks its PPN up there. On a miss an entry is allocated: the
+lowest-numbered invalid entry first, then the lowest-numbered entry whose
+count of resident lines is zero, and only then the non-empty entry that a
+round-robin pointer names. One pointer serves all page-number sets. It starts
+at way 0 after a core reset and moves to the next way after each reuse of a
+non-empty entry. Before an entry is reused, every DTLB entry that holds
 its pointer is invalidated. Reusing a non-empty entry walks all 64 sets,
 invalidates that page's line in each, and writes back those in M. The walk
 takes 64 cycles plus one tag write and four data reads for each line found.
@@ -390,6 +396,9 @@ takes 64 cycles plus one tag write and four data reads for each line found.
 A count rises only when a way is allocated to a new line of its page, never
 on an upgrade, and falls when a line is replaced, snooped away, walked or
 flushed. It never exceeds 64.
+
+A snoop and the page-number lookup of a refill that meet may be handled in
+either order.
 
 DTLB misses
 ~~~~~~~~~~~
@@ -403,13 +412,13 @@ the DTLB, and the held access then reads again. A refill with
 the page-number cache.
 
 A shootdown on ``tlb_sd`` invalidates the DTLB entry for its VPN. A
-shootdown that matches the VPN of a refill that has been accepted but not yet
-written into the DTLB (for example during a page walk) also discards that
-refill, and the cache sends ``tlb_miss`` again. So does a shootdown that
-matches the VPN of an outstanding ``tlb_miss`` whose refill has not arrived:
-the refill is discarded when it comes, fault or not. A shootdown is complete
-when it is accepted: no array read after the cycle of acceptance uses the old
-translation, the held access's included.
+shootdown of the held access's VPN that is transferred from the cycle before
+``tlb_miss_valid`` rises up to the cycle in which the refill is taken drops
+the refill whole, fault or not. One transferred later, before the DTLB write,
+drops only the DTLB write. The refill still takes its page-number entry, with
+a walk if that entry held lines. Either way the cache sends ``tlb_miss``
+again. A shootdown is complete when it is accepted: no array read after the
+cycle of acceptance uses the old translation, the held access's included.
 
 A refill is taken into the page-number cache only while no line request is
 outstanding, from the choice of a victim to the last beat of its fill, so an
@@ -435,11 +444,10 @@ two domains may leave reset in either order.
 ``core_rst_n`` alone discards the cache contents, dirty lines included. It
 clears the DTLB, the pseudo-LRU state and the counters at once, and every tag
 and page-number row in a 64-cycle sweep that starts when
-``core_rst_n`` rises. Requests presented while ``core_rst_n`` is 0, and
-during the sweep, are replayed. ``l2_fill_ready``, ``l2_snp_ready``,
-``tlb_refill_ready`` and ``tlb_sd_ready`` stay 0 in that time, except as
-below. Transfers already accepted on the ``l2_`` and ``tlb_`` channels end
-cleanly:
+``core_rst_n`` rises. Requests presented while ``core_rst_n`` is 0 are
+replayed. ``l2_fill_ready``, ``l2_snp_ready``, ``tlb_refill_ready`` and
+``tlb_sd_ready`` stay 0 through the reset and the sweep, except as below.
+Transfers already accepted on the ``l2_`` and ``tlb_`` channels end cleanly:
 
 * a snoop accepted before the reset is answered with ``hit`` = 0;
 * the remaining beats of a fill, and a fill or refill for a request sent
@@ -462,15 +470,24 @@ dirty lines flushes through the register port first.
 accepts a new request 8 cycles of ``reg_clk`` after ``reg_rst_n`` rises at
 the earliest, once the acknowledge of the old request has settled.
 
-A held access and every request still in the pipeline when ``core_rst_n``
-falls get no ``done``, and the outcomes of the requests presented in the four
-cycles before it falls are not defined. A snoop response already raised when
-the reset comes is held until it is taken, as the handshake requires.
-Requests presented up to 64 cycles after ``core_rst_n`` rises are replayed,
-and the first request presented after that is served normally. The replay
-rule applies to it as to any request. A snoop held through the sweep is
-accepted in that same cycle, so a store to its set is replayed. Events of
-transfers that end during the reset or the sweep may or may not be counted.
+The block acts on ``core_rst_n`` and ``core_por_n`` one cycle late. In the
+cycle after the pin falls, ``l2_snp_ready`` and ``tlb_sd_ready`` are already
+0, but the other outputs still come from normal operation and can carry a
+``done`` and a snoop response with ``hit`` = 1. Apart from a ``done`` in
+that cycle, a held access and every request still in the pipeline when
+``core_rst_n`` falls get no ``done``, and the outcomes of the requests
+presented in the four cycles before it falls are not defined. A snoop
+response already raised when the reset comes is held until it is taken, as
+the handshake requires.
+
+Let r be the first cycle in which ``core_rst_n`` is 1 at the pin after a core
+reset or power-up. Requests presented in cycles r to r+63 are replayed, and
+the first request presented after them is served normally. The replay rule
+applies to it as to any request. Present no request in cycles r+60 to r+63.
+Their replays open no window, so a request presented after the sweep would
+take effect ahead of them. ``l2_snp_ready`` and ``tlb_sd_ready`` rise again
+in cycle r+65. Events of transfers that end during the reset or the sweep may
+or may not be counted.
 
 Register port
 -------------
@@ -483,8 +500,12 @@ The register port is a four-phase handshake on ``reg_clk``. You raise
 The cache raises ``reg_ack`` when the access is done, with ``reg_rdata``
 valid for a read. You then lower ``reg_req``, and the cache lowers
 ``reg_ack``. You may raise ``reg_req`` again once ``reg_ack`` is 0. The cache
-accepts no request while ``clk`` logic is in reset or sweeping. A round trip
-takes a few cycles of each clock.
+accepts no request while ``clk`` logic is in reset or sweeping. Outside
+reset and sweep, at the rated clocks, a read or a write takes 4 cycles of
+``reg_clk`` from the rise of ``reg_req`` to the rise of ``reg_ack``, at every
+phase of the two clocks. This holds when ``reg_req`` rises at least one cycle
+after ``reg_ack`` fell. A request raised in the first cycle in which
+``reg_ack`` is 0 again takes 5 cycles.
 
 Registers
 ~~~~~~~~~
@@ -503,13 +524,13 @@ Number   Name              Access  Contents
 3        ``LOAD_MISSES``   R/W     loads that were held
 4        ``STORE_HITS``    R/W     stores that completed without a hold
 5        ``STORE_MISSES``  R/W     stores that were held
-6        ``REPLAYS``       R/W     requests replayed
-7        ``WRITEBACKS``    R/W     write-back bursts sent
+6        ``REPLAYS``       R/W     requests replayed, the reset sweep's included
+7        ``WRITEBACKS``    R/W     write-back bursts, each counted as ``l2_wb_valid`` rises for its first beat
 8        ``SNOOPS``        R/W     snoops answered
 9        ``PN_EVICTIONS``  R/W     page-number entries reused that had resident lines
 =======  ================  ======  ==================================================
 
-Other register numbers read 0 and ignore writes.
+Bits not listed, and register numbers not listed, read 0 and ignore writes.
 
 Latencies
 ---------
@@ -523,8 +544,7 @@ request, write-back beat and snoop response at once. It sends the first beat
 of a fill four cycles after it takes the line request and each further beat as
 soon as the cache is ready, in chunk order in both revisions. The DTLB answers
 a translation request four cycles after it takes it. The register counts
-depend on the phase between ``clk`` and ``reg_clk``, so every case starts at
-the same phase of the two clocks.
+are the same at every phase between ``clk`` and ``reg_clk``.
 
 ========================  =========================================================  ====  ====
 Outcome                   Access, and what is counted                                Base  ECO
