@@ -143,7 +143,8 @@ module l1d_l2_port (
 
     // Write-back buffer
     // A burst that has started sending finishes through a core reset, while
-    // one still being read from the array is abandoned.
+    // one still being read from the array is abandoned. The reset outranks a
+    // start in the same cycle, since the engine that asked for it is reset.
     logic [127:0] wb_buffer [4];
     logic [1:0]   wb_count;
     logic         wb_filling;
@@ -159,12 +160,12 @@ module l1d_l2_port (
             l2_wb_chunk <= 2'd0;
         end
         else begin
-            if (wb_start) begin
+            if (in_reset) begin
+                wb_filling <= 1'b0;
+            end
+            else if (wb_start) begin
                 wb_filling <= 1'b1;
                 wb_count <= 2'd0;
-            end
-            else if (in_reset) begin
-                wb_filling <= 1'b0;
             end
             else if (wb_capture && wb_filling) begin
                 wb_count <= wb_count + 2'd1;

@@ -70,7 +70,9 @@ module l1d_tlb_port (
             shootdown <= 1'b0;
         end
         else begin
-            if (send) begin
+            // Raise no miss in a core reset, which clears the held access
+            // that would wait for its refill
+            if (send && !in_reset) begin
                 tlb_miss_valid <= 1'b1;
             end
             else if (tlb_miss_ready) begin
