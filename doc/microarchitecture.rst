@@ -151,9 +151,10 @@ MISS          held access     give up a line in S or choose the victim, write it
 LOOKUP        refill          look the PPN up, or choose an entry (invalid,
                               empty, then round-robin), shoot down its DTLB
                               entries and start a walk when it is not empty
-WALK          walk counter    invalidate the evicted page's line in one set,
-                              writing it back when in M, count -1
-ALLOC         after a walk    write the new page-number entry with count 0
+WALK          LOOKUP          read one set a cycle and invalidate the evicted
+                              page's line wherever one is found, writing it back
+                              first when in M
+ALLOC         LOOKUP or WALK  write the new page-number entry with count 0
 FLUSH         ``CTRL`` bit 0  invalidate one line of the current set, writing it
                               back when in M, count -1; the set advances when
                               no line is left
@@ -163,6 +164,17 @@ When the engine is idle it takes a job in this order: FILL, SNOOP, MISS,
 ALLOC, WALK, LOOKUP, FLUSH. Jobs after SNOOP wait while a fill is in
 progress. No job starts between the first beat of the held access's fill and
 its completion, except the fill's own tag write.
+
+A walk issues a tag read in every cycle and decides each set two cycles after
+its read. A set counts as walked once every set below it has been, and
+``walk_next`` names the lowest set that has not. A line found stops the reads
+for its tag write, after four data reads into the write-back buffer when it is
+in M. Sets decided meanwhile count as walked when they hold no line of the
+page, and a set that does is read again. The walk gives way to any job ahead
+of it in the order. It then resumes at ``walk_next``, after one read of the
+page-number row for the old PPN that write-backs need. The walk leaves the
+entry's count as it is, because ALLOC writes the entry with count 0 before
+another refill's lookup can choose by it.
 
 Fill beats are written by the fill tracker as rank 4 steps of their own, from
 a one-entry buffer in ``l1d_l2_port``. The buffer accepts one beat every two

@@ -100,7 +100,8 @@ module l1d_pn_cache
         STEP_WB_READ,
         STEP_WRITE,
         STEP_DRAIN,
-        STEP_DONE
+        STEP_DONE,
+        STEP_WALK
     } step_t;
 
     job_t         job;
@@ -134,7 +135,12 @@ module l1d_pn_cache
     logic [10:0]  decide_entry;
 
     logic         walk_active;
-    logic [5:0]   walk_set;
+    logic [6:0]   walk_next;
+    logic         walk_p2_valid;
+    logic         walk_p3_valid;
+    logic [5:0]   walk_p2_set;
+    logic [5:0]   walk_p3_set;
+    logic         wb_first_q;
     logic         alloc_pending;
     logic [7:0]   alloc_pointer;
     logic [39:0]  alloc_ppn;
@@ -290,9 +296,32 @@ module l1d_pn_cache
         end
     end
 
+    // Walk decisions
+    // A walk reads one set a cycle and decides each set two cycles after its
+    // read. A set counts as walked only once every set below it is, so a
+    // line found while another is being invalidated is read again later.
+    logic       walk_check;
+    logic       walk_hit;
+    logic       walk_advance;
+    logic [6:0] walk_next_new;
+    logic       walk_yield;
+    logic       walk_release;
+    logic       walk_on;
+
+    assign walk_check = walk_p3_valid && !walk_next[6] && (walk_p3_set == walk_next[5:0]);
+    assign walk_hit = walk_check && (|match) && (step == STEP_WALK);
+    assign walk_advance = walk_check && (!(|match) || (step == STEP_WALK));
+    assign walk_next_new = walk_next + 7'(walk_advance);
+    assign walk_yield = fill_tag_request || engine_hold || snoop_request || fill_active || miss_request;
+    assign walk_release = (step == STEP_WALK) && !walk_hit && (walk_next_new[6] || walk_yield);
+    assign walk_on = walk_active && !(walk_release && walk_next_new[6]);
+
     // Start a job
     logic  start;
+    logic  engine_free;
     job_t  next_job;
+
+    assign engine_free = (step == STEP_IDLE) || walk_release;
 
     always_comb begin
         start = 1'b1;
@@ -312,10 +341,10 @@ module l1d_pn_cache
         else if (miss_request) begin
             next_job = JOB_MISS;
         end
-        else if (alloc_pending && !walk_active) begin
+        else if (alloc_pending && !walk_on) begin
             next_job = JOB_ALLOC;
         end
-        else if (walk_active) begin
+        else if (walk_on) begin
             next_job = JOB_WALK;
         end
         else if (refill_request && !alloc_pending) begin
@@ -357,6 +386,10 @@ module l1d_pn_cache
                 bg_request = 1'b1;
                 bg_data_ce[way_q] = 1'b1;
             end
+            STEP_WALK: begin
+                bg_request = !walk_next[6];
+                bg_tag_ce = 1'b1;
+            end
             STEP_WRITE: begin
                 bg_request = 1'b1;
                 bg_tag_ce = tag_update_q;
@@ -387,7 +420,7 @@ module l1d_pn_cache
     assign refill_done = (step == STEP_DONE) && ((job == JOB_ALLOC) || (job == JOB_LOOKUP && found_q));
     assign refill_pointer = alloc_pointer;
     assign flush_busy = flush_active;
-    assign wb_start = (step == STEP_WB_WAIT) && wb_idle;
+    assign wb_start = ((step == STEP_WB_WAIT) && wb_idle) || wb_first_q;
 
     logic decide_lookup;
 
@@ -403,6 +436,10 @@ module l1d_pn_cache
             step <= STEP_IDLE;
             job <= JOB_FILL;
             walk_active <= 1'b0;
+            walk_next <= 7'd0;
+            walk_p2_valid <= 1'b0;
+            walk_p3_valid <= 1'b0;
+            wb_first_q <= 1'b0;
             alloc_pending <= 1'b0;
             flush_active <= 1'b0;
             round_robin <= 2'd0;
@@ -417,214 +454,245 @@ module l1d_pn_cache
                 flush_active <= 1'b1;
                 flush_set <= 6'd0;
             end
-            case (step)
-                STEP_IDLE: begin
-                    if (start) begin
-                        job <= next_job;
-                        step <= STEP_READ;
-                        found_q <= 1'b0;
-                        dirty_q <= 1'b0;
-                        tag_update_q <= 1'b0;
-                        pn_update_q <= 1'b0;
-                        chunk_q <= 2'd0;
-                        case (next_job)
-                            JOB_FILL: begin
-                                set_q <= fill_set;
-                                pointer_q <= fill_pointer;
-                                way_q <= fill_way;
-                                option_q <= fill_excl;
-                                pn_addr_q <= fill_pointer[7:2];
-                            end
-                            JOB_SNOOP: begin
-                                set_q <= snoop_addr[5:0];
-                                ppn_q <= snoop_addr[45:6];
-                                option_q <= snoop_inv;
-                                pn_addr_q <= pn_set(snoop_addr[17:6]);
-                            end
-                            JOB_MISS: begin
-                                set_q <= miss_set;
-                                pointer_q <= miss_pointer;
-                                pn_addr_q <= miss_pointer[7:2];
-                            end
-                            JOB_ALLOC: begin
-                                ppn_q <= alloc_ppn;
-                                pn_addr_q <= alloc_pointer[7:2];
-                            end
-                            JOB_WALK: begin
-                                set_q <= walk_set;
-                                pointer_q <= alloc_pointer;
-                                pn_addr_q <= alloc_pointer[7:2];
-                            end
-                            JOB_LOOKUP: begin
-                                ppn_q <= refill_ppn;
-                                pn_addr_q <= pn_set(refill_ppn[11:0]);
-                            end
-                            default: begin
-                                set_q <= flush_set;
-                            end
-                        endcase
-                    end
-                end
-                STEP_READ: begin
-                    if (bg_grant) begin
-                        step <= STEP_WAIT;
-                    end
-                end
-                STEP_WAIT: begin
-                    step <= STEP_DECIDE;
-                end
-                STEP_DECIDE: begin
-                    step <= STEP_DONE;
-                    row_q <= decide_row;
-                    case (job)
+
+            // Track the walk's reads in flight
+            walk_p2_valid <= (step == STEP_WALK) && bg_grant && !walk_release;
+            walk_p2_set <= set_q;
+            walk_p3_valid <= walk_p2_valid && !walk_release;
+            walk_p3_set <= walk_p2_set;
+            walk_next <= walk_next_new;
+            wb_first_q <= 1'b0;
+            if (walk_release && walk_next_new[6]) begin
+                walk_active <= 1'b0;
+            end
+
+            if (engine_free) begin
+                step <= STEP_IDLE;
+                if (start) begin
+                    job <= next_job;
+                    step <= STEP_READ;
+                    found_q <= 1'b0;
+                    dirty_q <= 1'b0;
+                    tag_update_q <= 1'b0;
+                    pn_update_q <= 1'b0;
+                    chunk_q <= 2'd0;
+                    case (next_job)
                         JOB_FILL: begin
-                            pn_index_q <= pointer_q[1:0];
-                            pn_change_q <= PN_UP;
-                            tag_update_q <= 1'b1;
-                            pn_update_q <= 1'b1;
-                            step <= STEP_WRITE;
+                            set_q <= fill_set;
+                            pointer_q <= fill_pointer;
+                            way_q <= fill_way;
+                            option_q <= fill_excl;
+                            pn_addr_q <= fill_pointer[7:2];
                         end
                         JOB_SNOOP: begin
-                            way_q <= match_way;
-                            wb_addr <= {ppn_q, set_q};
-                            pn_index_q <= hit_index;
-                            pn_change_q <= PN_DOWN;
-                            if (|match) begin
-                                found_q <= 1'b1;
-                                dirty_q <= (match_state == STATE_M);
-                                tag_update_q <= option_q || (match_state != STATE_S);
-                                pn_update_q <= option_q;
-                                if (match_state == STATE_M) begin
-                                    step <= STEP_WB_WAIT;
-                                end
-                                else if (option_q || (match_state != STATE_S)) begin
-                                    step <= STEP_WRITE;
-                                end
-                            end
+                            set_q <= snoop_addr[5:0];
+                            ppn_q <= snoop_addr[45:6];
+                            option_q <= snoop_inv;
+                            pn_addr_q <= pn_set(snoop_addr[17:6]);
                         end
                         JOB_MISS: begin
-                            ppn_q <= pn_row_q[64*pointer_q[1:0] + PN_PPN +: 40];
-                            way_q <= line_way;
-                            line_state_q <= entries[line_way][9:8];
-                            line_index_q <= entries[line_way][1:0];
-                            pn_addr_q <= entries[line_way][7:2];
-                            if (live[line_way]) begin
-                                tag_update_q <= 1'b1;
-                                pn_update_q <= 1'b1;
-                                step <= STEP_LINE_PN;
-                            end
-                        end
-                        JOB_LOOKUP: begin
-                            if (lookup_hit) begin
-                                found_q <= 1'b1;
-                                alloc_pointer <= {pn_addr_q, hit_index};
-                            end
-                            else begin
-                                alloc_ppn <= ppn_q;
-                                alloc_pending <= 1'b1;
-                                alloc_pointer <= {pn_addr_q, alloc_index};
-                                if (!pn_free[alloc_index] && !pn_empty[alloc_index]) begin
-                                    walk_active <= 1'b1;
-                                    walk_set <= 6'd0;
-                                    round_robin <= round_robin + 2'd1;
-                                end
-                            end
+                            set_q <= miss_set;
+                            pointer_q <= miss_pointer;
+                            pn_addr_q <= miss_pointer[7:2];
                         end
                         JOB_ALLOC: begin
-                            pn_index_q <= alloc_pointer[1:0];
-                            pn_change_q <= PN_NEW;
-                            pn_update_q <= 1'b1;
-                            step <= STEP_WRITE;
+                            ppn_q <= alloc_ppn;
+                            pn_addr_q <= alloc_pointer[7:2];
                         end
                         JOB_WALK: begin
-                            way_q <= match_way;
-                            line_state_q <= entries[match_way][9:8];
-                            line_index_q <= entries[match_way][1:0];
-                            if (|match) begin
-                                found_q <= 1'b1;
-                                tag_update_q <= 1'b1;
-                                pn_update_q <= 1'b1;
-                                step <= STEP_LINE_DONE;
-                            end
+                            set_q <= walk_next[5:0];
+                            pointer_q <= alloc_pointer;
+                            pn_addr_q <= alloc_pointer[7:2];
+                        end
+                        JOB_LOOKUP: begin
+                            ppn_q <= refill_ppn;
+                            pn_addr_q <= pn_set(refill_ppn[11:0]);
                         end
                         default: begin
-                            way_q <= first_live;
-                            line_state_q <= entries[first_live][9:8];
-                            line_index_q <= entries[first_live][1:0];
-                            pn_addr_q <= entries[first_live][7:2];
-                            if (|live) begin
-                                found_q <= 1'b1;
-                                tag_update_q <= 1'b1;
-                                pn_update_q <= 1'b1;
-                                step <= STEP_LINE_PN;
-                            end
+                            set_q <= flush_set;
                         end
                     endcase
                 end
-                STEP_LINE_PN: begin
-                    if (bg_grant) begin
-                        step <= STEP_LINE_WAIT;
+            end
+            else begin
+                case (step)
+                    STEP_READ: begin
+                        if (bg_grant) begin
+                            step <= STEP_WAIT;
+                        end
                     end
-                end
-                STEP_LINE_WAIT: begin
-                    step <= STEP_LINE_DONE;
-                end
-                STEP_LINE_DONE: begin
-                    wb_addr <= {pn_row_q[64*line_index_q + PN_PPN +: 40], set_q};
-                    pn_index_q <= line_index_q;
-                    pn_change_q <= PN_DOWN;
-                    if (line_state_q == STATE_M) begin
-                        step <= STEP_WB_WAIT;
+                    STEP_WAIT: begin
+                        step <= (job == JOB_WALK) ? STEP_WALK : STEP_DECIDE;
                     end
-                    else begin
-                        step <= STEP_WRITE;
+                    STEP_DECIDE: begin
+                        step <= STEP_DONE;
+                        row_q <= decide_row;
+                        case (job)
+                            JOB_FILL: begin
+                                pn_index_q <= pointer_q[1:0];
+                                pn_change_q <= PN_UP;
+                                tag_update_q <= 1'b1;
+                                pn_update_q <= 1'b1;
+                                step <= STEP_WRITE;
+                            end
+                            JOB_SNOOP: begin
+                                way_q <= match_way;
+                                wb_addr <= {ppn_q, set_q};
+                                pn_index_q <= hit_index;
+                                pn_change_q <= PN_DOWN;
+                                if (|match) begin
+                                    found_q <= 1'b1;
+                                    dirty_q <= (match_state == STATE_M);
+                                    tag_update_q <= option_q || (match_state != STATE_S);
+                                    pn_update_q <= option_q;
+                                    if (match_state == STATE_M) begin
+                                        step <= STEP_WB_WAIT;
+                                    end
+                                    else if (option_q || (match_state != STATE_S)) begin
+                                        step <= STEP_WRITE;
+                                    end
+                                end
+                            end
+                            JOB_MISS: begin
+                                ppn_q <= pn_row_q[64*pointer_q[1:0] + PN_PPN +: 40];
+                                way_q <= line_way;
+                                line_state_q <= entries[line_way][9:8];
+                                line_index_q <= entries[line_way][1:0];
+                                pn_addr_q <= entries[line_way][7:2];
+                                if (live[line_way]) begin
+                                    tag_update_q <= 1'b1;
+                                    pn_update_q <= 1'b1;
+                                    step <= STEP_LINE_PN;
+                                end
+                            end
+                            JOB_LOOKUP: begin
+                                if (lookup_hit) begin
+                                    found_q <= 1'b1;
+                                    alloc_pointer <= {pn_addr_q, hit_index};
+                                end
+                                else begin
+                                    alloc_ppn <= ppn_q;
+                                    alloc_pending <= 1'b1;
+                                    alloc_pointer <= {pn_addr_q, alloc_index};
+                                    if (!pn_free[alloc_index] && !pn_empty[alloc_index]) begin
+                                        walk_active <= 1'b1;
+                                        walk_next <= 7'd0;
+                                        round_robin <= round_robin + 2'd1;
+                                        job <= JOB_WALK;
+                                        step <= STEP_WALK;
+                                        set_q <= 6'd0;
+                                        pointer_q <= {pn_addr_q, alloc_index};
+                                    end
+                                end
+                            end
+                            JOB_ALLOC: begin
+                                pn_index_q <= alloc_pointer[1:0];
+                                pn_change_q <= PN_NEW;
+                                pn_update_q <= 1'b1;
+                                step <= STEP_WRITE;
+                            end
+                            default: begin
+                                way_q <= first_live;
+                                line_state_q <= entries[first_live][9:8];
+                                line_index_q <= entries[first_live][1:0];
+                                pn_addr_q <= entries[first_live][7:2];
+                                if (|live) begin
+                                    found_q <= 1'b1;
+                                    tag_update_q <= 1'b1;
+                                    pn_update_q <= 1'b1;
+                                    step <= STEP_LINE_PN;
+                                end
+                            end
+                        endcase
                     end
-                end
-                STEP_WB_WAIT: begin
-                    if (wb_idle) begin
-                        step <= STEP_WB_READ;
+                    STEP_LINE_PN: begin
+                        if (bg_grant) begin
+                            step <= STEP_LINE_WAIT;
+                        end
                     end
-                end
-                STEP_WB_READ: begin
-                    if (bg_grant) begin
-                        chunk_q <= chunk_q + 2'd1;
-                        if (chunk_q == 2'd3) begin
+                    STEP_LINE_WAIT: begin
+                        step <= STEP_LINE_DONE;
+                    end
+                    STEP_LINE_DONE: begin
+                        wb_addr <= {pn_row_q[64*line_index_q + PN_PPN +: 40], set_q};
+                        pn_index_q <= line_index_q;
+                        pn_change_q <= PN_DOWN;
+                        if (line_state_q == STATE_M) begin
+                            step <= STEP_WB_WAIT;
+                        end
+                        else begin
                             step <= STEP_WRITE;
                         end
                     end
-                end
-                STEP_WRITE: begin
-                    if (bg_grant && dirty_q) begin
-                        step <= STEP_DRAIN;
-                    end
-                    else if (bg_grant) begin
-                        step <= STEP_DONE;
-                    end
-                end
-                STEP_DRAIN: begin
-                    if (wb_idle) begin
-                        step <= STEP_DONE;
-                    end
-                end
-                default: begin
-                    step <= STEP_IDLE;
-                    if (job == JOB_ALLOC) begin
-                        alloc_pending <= 1'b0;
-                    end
-                    if (job == JOB_WALK) begin
-                        walk_set <= walk_set + 6'd1;
-                        if (walk_set == 6'd63) begin
-                            walk_active <= 1'b0;
+                    STEP_WB_WAIT: begin
+                        if (wb_idle) begin
+                            step <= STEP_WB_READ;
                         end
                     end
-                    if (job == JOB_FLUSH && !found_q) begin
-                        flush_set <= flush_set + 6'd1;
-                        if (flush_set == 6'd63) begin
-                            flush_active <= 1'b0;
+                    STEP_WB_READ: begin
+                        if (bg_grant) begin
+                            chunk_q <= chunk_q + 2'd1;
+                            if (chunk_q == 2'd3) begin
+                                step <= STEP_WRITE;
+                            end
                         end
                     end
-                end
-            endcase
+                    STEP_WRITE: begin
+                        if (bg_grant && dirty_q) begin
+                            step <= STEP_DRAIN;
+                        end
+                        else if (bg_grant && job == JOB_WALK) begin
+                            step <= STEP_WALK;
+                            set_q <= walk_next_new[5:0];
+                        end
+                        else if (bg_grant) begin
+                            step <= STEP_DONE;
+                        end
+                    end
+                    STEP_DRAIN: begin
+                        if (wb_idle) begin
+                            step <= STEP_DONE;
+                        end
+                    end
+
+                    // Invalidate a walked line, reading it out first if in M
+                    STEP_WALK: begin
+                        if (bg_grant) begin
+                            set_q <= set_q + 6'd1;
+                        end
+                        if (walk_hit) begin
+                            set_q <= walk_p3_set;
+                            way_q <= match_way;
+                            row_q <= decide_row;
+                            tag_update_q <= 1'b1;
+                            chunk_q <= 2'd0;
+                            wb_addr <= {pn_row_q[64*pointer_q[1:0] + PN_PPN +: 40], walk_p3_set};
+                            if (match_state != STATE_M) begin
+                                step <= STEP_WRITE;
+                            end
+                            else if (wb_idle) begin
+                                step <= STEP_WB_READ;
+                                wb_first_q <= 1'b1;
+                            end
+                            else begin
+                                step <= STEP_WB_WAIT;
+                            end
+                        end
+                    end
+                    default: begin
+                        step <= STEP_IDLE;
+                        if (job == JOB_ALLOC) begin
+                            alloc_pending <= 1'b0;
+                        end
+                        if (job == JOB_FLUSH && !found_q) begin
+                            flush_set <= flush_set + 6'd1;
+                            if (flush_set == 6'd63) begin
+                                flush_active <= 1'b0;
+                            end
+                        end
+                    end
+                endcase
+            end
         end
     end
 
