@@ -90,7 +90,7 @@ eco-nets:
 
 # Hold loop and scan shift on the finished ECO database
 eco-hold-loop:
-	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	HOLD_LOOP_REVISION=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl
 
 eco-scan-shift:

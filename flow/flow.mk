@@ -80,7 +80,7 @@ define flow_stage
 endef
 
 .PHONY: signoff-level grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
-  check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop \
+  check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop hold-loop-bad \
   placed-timing layout-image flow-checks-bad
 
 # The design as a grade's sign-off reads it: the same sources at its period
@@ -186,10 +186,21 @@ placed-timing: place
 hold-loop: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl
 
+# Show the hold loop check failing when a group of startpoints is empty: the
+# base has no fill hold, which the ECO revision's check requires
+hold-loop-bad: place
+	@echo "hold loop of the ECO revision on the placed base, which must fail"
+	@if HOLD_LOOP_REVISION=eco CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl \
+	  > $(FLOW_WORK)/hold_loop_bad.log 2>&1; then \
+	  cat $(FLOW_WORK)/hold_loop_bad.log; echo "the hold loop check passed a bad input"; exit 1; \
+	fi
+	@grep -q "no startpoints in group fill_hold" $(FLOW_WORK)/hold_loop_bad.log || { tail -5 $(FLOW_WORK)/hold_loop_bad.log; echo "the hold loop check failed for another reason"; exit 1; }
+	@echo "the hold loop check failed on the empty fill hold group, as it must"
+
 # Continuous integration: synthesis through detailed placement, then the checks
 # four at a time, each on two threads
 ci-place: place
-	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad check-floorplan-spare-bad check-floorplan-macro-bad hold-loop
+	$(MAKE) --no-print-directory -j 4 -f $(FLOW_DIR)/flow.mk flow-checks early-signoff check-floorplan check-floorplan-bad check-floorplan-spare-bad check-floorplan-macro-bad hold-loop hold-loop-bad
 
 flow-checks: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/check_placed.tcl

@@ -22,25 +22,76 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Time from the way_hit copy to the address and enable pins of every data and tag SRAM
-set way_hit_copy [get_cells *way_hit_hold*]
+# Group the startpoints of the hold term
+# The ECO revision adds the fill hold, whose compare of p3_set with fill_set
+# and the P3 fill flag enter the term through the nets that the ECO script
+# names eco_fill_hold_low_n and eco_fill_hold_high_n.
+set revision [expr {[info exists ::env(HOLD_LOOP_REVISION)] ? $::env(HOLD_LOOP_REVISION) : "base"}]
+if {$revision ni {base eco}} { error "unknown revision '$revision'" }
+set groups [dict create]
+dict set groups way_hit_copy [get_cells -quiet *way_hit_hold*]
+dict set groups hold_pre [get_cells -quiet u_tag_check.hold_pre*]
+dict set groups p3_state [concat [get_cells -quiet u_array_ctrl.p3_live*] [get_cells -quiet u_store_merge.sw_valid*]]
+set fill_nets {}
+if {$revision eq "eco"} {
+  set fill_nets [get_nets -quiet {eco_fill_hold_low_n eco_fill_hold_high_n}]
+  set fill_starts {}
+  if {[llength $fill_nets] == 2} {
+    set fill_starts [all_fanin -to $fill_nets -startpoints_only -flat]
+  }
+  dict set groups fill_hold $fill_starts
+}
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128 || ref_name == fakeram7_64x28" *] \
   -filter "name =~ addr_in* || name == ce_in || name == we_in"]
-puts "Hold loop: [llength $way_hit_copy] way_hit copy registers, [llength $sram_inputs] SRAM address and enable pins"
-if {[llength $way_hit_copy] == 0 || [llength $sram_inputs] == 0} { error "hold loop endpoints not found" }
+set sram_count [llength [get_cells -filter "ref_name == fakeram_256x128 || ref_name == fakeram7_64x28" *]]
+puts "Hold loop of the $revision revision: $sram_count data and tag SRAMs, [llength $sram_inputs] address and enable pins"
+if {$sram_count != 23 || [llength $sram_inputs] == 0} { error "expected the address and enable pins of 23 data and tag SRAMs" }
 
-set paths [find_timing_paths -from $way_hit_copy -to $sram_inputs -path_delay max -group_path_count 1 -corner slow]
-if {[llength $paths] == 0} { error "no timing path from the way_hit copy to the SRAM pins" }
-set path [lindex $paths 0]
-set slack_ps [get_property $path slack]
-set endpoint [get_full_name [get_property $path endpoint]]
-report_checks -from $way_hit_copy -to $sram_inputs -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
-puts [format "hold_loop_slack_ps %.1f (to %s)" $slack_ps $endpoint]
-
-# Keep room for the fill-order change's set compare on the loop
-set reserve_ps 100.0
-if {![string is double -strict $slack_ps]} { error "unreadable hold loop slack '$slack_ps'" }
-if {$slack_ps < $reserve_ps} {
-  error [format "hold loop slack %.1f ps leaves less than the %.0f ps kept for the ECO" $slack_ps $reserve_ps]
+# Time each group to the SRAM pins at SS
+set worst_slack ""
+set worst_path ""
+dict for {group starts} $groups {
+  if {[llength $starts] == 0} { error "no startpoints in group $group" }
+  set paths [find_timing_paths -from $starts -to $sram_inputs -path_delay max -group_path_count 1 -corner slow]
+  if {[llength $paths] == 0} { error "no timing path from group $group to the SRAM pins" }
+  set path [lindex $paths 0]
+  set slack_ps [get_property $path slack]
+  if {![string is double -strict $slack_ps]} { error "unreadable slack '$slack_ps' for group $group" }
+  puts [format "hold_loop_group %-13s %3d startpoints  %7.1f ps  %s to %s" $group [llength $starts] $slack_ps \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$worst_slack eq "" || $slack_ps < $worst_slack} {
+    set worst_slack $slack_ps
+    set worst_path $path
+  }
 }
-puts [format "PASS  hold loop keeps %.1f ps, at least the %.0f ps kept for the ECO" $slack_ps $reserve_ps]
+
+# Report the worst path, and the worst through the fill hold
+set worst_start [get_property $worst_path startpoint]
+set worst_end [get_property $worst_path endpoint]
+report_checks -from $worst_start -to $worst_end -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
+puts [format "hold_loop_slack_ps %.1f (%s to %s)" $worst_slack [get_full_name $worst_start] [get_full_name $worst_end]]
+if {$revision eq "eco"} {
+  set paths [find_timing_paths -from [dict get $groups fill_hold] -through $fill_nets -to $sram_inputs -path_delay max -group_path_count 1 -corner slow]
+  if {[llength $paths] == 0} { error "no timing path through the fill hold to the SRAM pins" }
+  set path [lindex $paths 0]
+  set fill_slack [get_property $path slack]
+  if {![string is double -strict $fill_slack]} { error "unreadable fill hold slack '$fill_slack'" }
+  report_checks -from [get_property $path startpoint] -through $fill_nets -to [get_property $path endpoint] \
+    -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
+  puts [format "hold_loop_fill_hold_slack_ps %.1f (%s to %s)" $fill_slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Keep room in the base for the ECO's set compare, and positive slack in the ECO
+if {$revision eq "base"} {
+  set reserve_ps 100.0
+  if {$worst_slack < $reserve_ps} {
+    error [format "hold loop slack %.1f ps leaves less than the %.0f ps kept for the ECO" $worst_slack $reserve_ps]
+  }
+  puts [format "PASS  hold loop keeps %.1f ps, at least the %.0f ps kept for the ECO" $worst_slack $reserve_ps]
+} else {
+  if {$worst_slack <= 0.0} {
+    error [format "hold loop of the ECO revision misses setup by %.1f ps" [expr {-$worst_slack}]]
+  }
+  puts [format "PASS  hold loop of the ECO revision keeps %.1f ps, %.1f ps through the fill hold" $worst_slack $fill_slack]
+}
