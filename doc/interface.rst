@@ -391,11 +391,15 @@ at way 0 after a core reset and moves to the next way after each reuse of a
 non-empty entry. Before an entry is reused, every DTLB entry that holds
 its pointer is invalidated. Reusing a non-empty entry walks all 64 sets,
 invalidates that page's line in each, and writes back those in M. The walk
-takes 64 cycles plus one tag write and four data reads for each line found.
+reads one set a cycle, so it takes 64 cycles, plus at most 3 for each line
+found in E or S and 5 for each line in M (four data reads and the tag write).
+A line in M found while the write-back buffer still sends the previous burst
+waits for it, so a page with a line in M in every set takes 700 cycles. A
+snoop or a fill that comes during the walk goes ahead of it.
 
 A count rises only when a way is allocated to a new line of its page, never
-on an upgrade, and falls when a line is replaced, snooped away, walked or
-flushed. It never exceeds 64.
+on an upgrade, and falls when a line is replaced, snooped away or flushed. A
+walked entry starts again at zero. A count never exceeds 64.
 
 A snoop and the page-number lookup of a refill that meet may be handled in
 either order.

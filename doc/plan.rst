@@ -194,7 +194,8 @@ down. Reusing a non-empty entry walks all 64 sets, invalidates the page's line
 in each, and writes back the dirty ones. The walk takes 64 cycles plus one tag
 write and four data reads for each line found. A count rises only when a way
 is allocated to a new line of its page, never on an upgrade, and falls when a
-line is replaced, snooped away, walked or flushed. It can never exceed 64,
+line is replaced, snooped away or flushed. A walked entry starts again at
+zero. A count can never exceed 64,
 which an assertion checks. Clean lines are dropped without a message.
 
 Floorplan
