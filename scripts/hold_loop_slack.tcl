@@ -32,12 +32,44 @@ set groups [dict create]
 dict set groups way_hit_copy [get_cells -quiet *way_hit_hold*]
 dict set groups hold_pre [get_cells -quiet u_tag_check.hold_pre*]
 dict set groups p3_state [concat [get_cells -quiet u_array_ctrl.p3_live*] [get_cells -quiet u_store_merge.sw_valid*]]
+
+# Find the registers that drive a set of nets through logic
+proc cone_registers {nets} {
+  set found {}
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set fill_nets {}
 if {$revision eq "eco"} {
-  set fill_nets [get_nets -quiet {eco_fill_hold_low_n eco_fill_hold_high_n}]
   set fill_starts {}
-  if {[llength $fill_nets] == 2} {
-    set fill_starts [all_fanin -to $fill_nets -startpoints_only -flat]
+  set fill_db_nets {}
+  foreach name {eco_fill_hold_low_n eco_fill_hold_high_n} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { lappend fill_db_nets $net }
+  }
+  if {[llength $fill_db_nets] == 2} {
+    set fill_nets [get_nets {eco_fill_hold_low_n eco_fill_hold_high_n}]
+    foreach name [cone_registers $fill_db_nets] {
+      lappend fill_starts {*}[get_cells -quiet $name]
+    }
+    puts "Fill hold: [llength $fill_starts] registers drive it: [join [lmap cell $fill_starts { get_full_name $cell }] {, }]"
   }
   dict set groups fill_hold $fill_starts
 }
