@@ -71,8 +71,8 @@
       "+test=random +seed=4 +mix=pages",
       "+test=order",
       "+test=coherence",
-      "+test=translation",
-      "+test=reset_core",
+      "+test=translation,walk",
+      "+test=reset_core,reset_pulse",
       "+test=reset_reg,latency",
       "+test=flush",
       "+test=replacement"

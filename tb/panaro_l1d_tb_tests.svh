@@ -1453,6 +1453,503 @@
     check_counters(1'b1);
   endtask
 
+  // ------------------------------------------------------------------
+  // Port events for the reset pulse and walk cases
+  // ------------------------------------------------------------------
+  longint     burst_taken_at = -1;
+  longint     line_request_at = -1;
+  line_addr_t line_request_line = '0;
+  bit         request_valid_before = 1'b0;
+  bit         miss_valid_before = 1'b0;
+
+  // Stamp transfers with the edge that takes them
+  always @(posedge clk) begin
+    if (engine_on && !finished) begin
+      if (l2_wb_valid && l2_wb_ready && l2_wb_chunk == 2'd0) begin
+        burst_taken_at = cycle;
+      end
+      if (l2_req_valid && l2_req_ready) begin
+        line_request_at = cycle;
+        line_request_line = l2_req_addr;
+      end
+
+      // Check that no l2_req or tlb_miss rises once the core reset has acted
+      //
+      // A request rising at the edge that samples core_rst_n at 0 was already
+      // raised when the reset came. From the next edge on, the reset has
+      // discarded the access that it would serve.
+      if (rst_fall_at >= 0 && cycle >= rst_fall_at + 2 && cycle <= rst_rise_at + 61) begin
+        if (l2_req_valid && !request_valid_before) begin
+          fail("reset", $sformatf("l2_req raised at edge %0d, after core_rst_n was sampled 0 at edge %0d", cycle - 1,
+                                  rst_fall_at));
+        end
+        if (tlb_miss_valid && !miss_valid_before) begin
+          fail("reset", $sformatf("tlb_miss for VPN %h raised at edge %0d, after core_rst_n was sampled 0 at edge %0d",
+                                  tlb_miss_vpn, cycle - 1, rst_fall_at));
+        end
+      end
+    end
+    request_valid_before = l2_req_valid;
+    miss_valid_before = tlb_miss_valid;
+  end
+
+  // ------------------------------------------------------------------
+  // One-cycle core resets at write-back reads and DTLB misses
+  // ------------------------------------------------------------------
+  localparam int PULSE_SNOOP = 0;
+  localparam int PULSE_VICTIM = 1;
+  localparam int PULSE_FLUSH = 2;
+  localparam int PULSE_WALK = 3;
+
+  int   page_index;
+  vpn_t check_pages[$];
+  vpn_t victim_pages[$];
+  vpn_t walk_pages[$];
+  vpn_t snoop_page;
+  vpn_t flush_pages[2];
+
+  function automatic vpn_t new_page(int pn_set);
+    vpn_t vpn;
+    vpn = fresh_vpn();
+    map_page(vpn, pn_ppn(pn_set, page_index));
+    page_index++;
+    return vpn;
+  endfunction
+
+  // Drive core_rst_n low for one cycle, so that it is sampled 0 at edge fall_at only
+  task automatic pulse_at(longint fall_at);
+    if (fall_at <= cycle) begin
+      fail("bench", $sformatf("reset pulse at edge %0d asked for in cycle %0d", fall_at, cycle));
+    end
+    rst_fall_at = fall_at;
+    rst_rise_at = fall_at + 1;
+    pause_from = rst_rise_at + 57;
+    pause_to = rst_rise_at + 64;
+    serve_at = rst_rise_at + 65;
+    serve_seen = 1'b0;
+    while (cycle < rst_fall_at) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic done_within(l1d_request request, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!request.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("reset pulse", $sformatf("%s: %s not done within %0d cycles", what, request.describe(), limit));
+      end
+    end
+  endtask
+
+  task automatic snoop_within(line_addr_t line, bit inv, int limit, string what);
+    int answers;
+    int waited;
+    while (snp_directed || snp_valid_d || snp_busy) begin
+      @(posedge clk);
+    end
+    answers = snp_answers;
+    snp_directed_line = line;
+    snp_directed_inv = inv;
+    snp_directed = 1'b1;
+    waited = 0;
+    while (snp_answers == answers) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("reset pulse", $sformatf("%s: snoop of dirty line %h not answered within %0d cycles, so write-backs hang",
+                                      what, line, limit));
+      end
+    end
+    if (!last_snp_hit || !last_snp_dirty) begin
+      fail("reset pulse", $sformatf("%s: snoop of dirty line %h answered hit=%0d dirty=%0d, expected hit=1 dirty=1", what,
+                                    line, last_snp_hit, last_snp_dirty));
+    end
+  endtask
+
+  // Dirty a line and snoop it, which needs the write-back buffer
+  task automatic check_snoop_writeback(string what);
+    l1d_request request;
+    bit [47:0]  va;
+    va = make_va(check_pages[0], 44, rnd_range(0, 3), 0);
+    request = store(va, rnd_chunk(), 3);
+    done_within(request, 600, $sformatf("%s, store before the snoop", what));
+    snoop_within(line_va(va), 1'b1, 400, what);
+    wait_quiet(what);
+  endtask
+
+  // Check write-backs of every kind: snoop, victim and flush
+  task automatic check_writebacks(string what);
+    l1d_request request;
+    bit [31:0]  value;
+    int         writebacks;
+    int         polls;
+    bit         known;
+
+    check_snoop_writeback(what);
+
+    // Fill one set with dirty lines, then one more store to it
+    for (int p = 0; p < 16; p++) begin
+      request = store(make_va(check_pages[1 + p], 46, p % 4, 0), rnd_chunk(), 3);
+    end
+    done_within(request, 16 * 200, $sformatf("%s, stores that fill set 46", what));
+    wait_quiet(what);
+    writebacks = n_writebacks;
+    request = store(make_va(check_pages[17], 46, 1, 0), rnd_chunk(), 3, 2, OUT_MISS);
+    done_within(request, 600, $sformatf("%s, store that replaces a dirty line", what));
+    wait_quiet(what);
+    known = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      known |= last_wb_line == line_va(make_va(check_pages[1 + p], 46, 0, 0));
+    end
+    if (n_writebacks != writebacks + 1 || !known) begin
+      fail("reset pulse", $sformatf("%s: %0d write-backs for the store that replaced a dirty line of set 46, expected one of that set",
+                                    what, n_writebacks - writebacks));
+    end
+
+    // Flush the 16 dirty lines of set 46 and two more
+    request = store(make_va(check_pages[18], 47, 2, 0), rnd_chunk(), 3);
+    request = store(make_va(check_pages[19], 48, 3, 0), rnd_chunk(), 3);
+    done_within(request, 600, $sformatf("%s, stores before the flush", what));
+    wait_quiet(what);
+    writebacks = n_writebacks;
+    reg_write_word(REG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_CTRL, value);
+      polls++;
+      if (polls > 60) begin
+        fail("reset pulse", $sformatf("%s: CTRL bit 0 still 1 after 60 reads, the flush does not end", what));
+      end
+    end while (value[0]);
+    wait_quiet(what);
+    if (n_writebacks != writebacks + 18) begin
+      fail("reset pulse", $sformatf("%s: the flush wrote back %0d lines, expected the 18 dirty ones", what,
+                                    n_writebacks - writebacks));
+    end
+    compare_image(what);
+    note($sformatf("%s: snoop, victim and flush write-backs work", what));
+  endtask
+
+  // Set up a case and start its write-back; return the edge that it counts from
+  //
+  // The snoop case counts from the snoop's transfer, the victim case from the
+  // store's first presentation and the walk case from the refill's transfer.
+  // The flush case holds off the L2 while the flush writes back its first
+  // line, so that the engine waits for the buffer at the second, and counts
+  // from the first cycle in which the L2 takes beats again.
+  task automatic pulse_setup(int kind, int round, output longint start);
+    l1d_request request;
+    longint     accepted;
+    int         waited;
+    case (kind)
+      PULSE_SNOOP: begin
+        request = store(make_va(snoop_page, 12, round % 4, 0), rnd_chunk(), 3);
+        wait_quiet("dirty line for the snoop");
+        snp_directed_line = line_va(make_va(snoop_page, 12, 0, 0));
+        snp_directed_inv = round % 2;
+        snp_directed = 1'b1;
+        while (!snp_busy) begin
+          @(posedge clk);
+        end
+        start = snp_accepted_at;
+      end
+      PULSE_VICTIM: begin
+        for (int p = 0; p < 16; p++) begin
+          request = store(make_va(victim_pages[p], 20, p % 4, 0), rnd_chunk(), 3);
+        end
+        request = load(make_va(victim_pages[16], 21, 0, 0));
+        wait_quiet("dirty set for the victim");
+        request = store(make_va(victim_pages[16], 20, round % 4, 0), rnd_chunk(), 3);
+        while (!request.presented_once) begin
+          @(posedge clk);
+        end
+        start = request.first_at;
+      end
+      PULSE_FLUSH: begin
+        request = store(make_va(flush_pages[0], 0, round % 4, 0), rnd_chunk(), 3);
+        request = store(make_va(flush_pages[1], 1, round % 4, 0), rnd_chunk(), 3);
+        wait_quiet("dirty lines for the flush");
+        wb_hold = 1'b1;
+        reg_write_word(REG_CTRL, 32'h1);
+        waited = 0;
+        while (!l2_wb_valid) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) begin
+            fail("reset pulse", "flush offers no write-back");
+          end
+        end
+        wait_cycles(40);
+        wb_hold = 1'b0;
+        start = cycle + 1;
+      end
+      default: begin
+        // Every page of the PN set holds a dirty line, so the walk finds one
+        // whichever entry it takes
+        for (int p = 0; p < 4; p++) begin
+          request = store(make_va(walk_pages[p], 2, p, 0), rnd_chunk(), 3);
+          wait_quiet("dirty lines for the walk");
+        end
+        accepted = refill_accepted_at;
+        request = load(make_va(walk_pages[4], 6, 0, 0));
+        while (refill_accepted_at == accepted) begin
+          @(posedge clk);
+        end
+        start = refill_accepted_at;
+      end
+    endcase
+  endtask
+
+  // Sweep a one-cycle reset over the edges before the case's burst
+  task automatic pulse_case(int kind, string name);
+    longint start;
+    longint fall_at;
+    int     delay;
+    int     waited;
+
+    core_reset(3, 65);
+    wait_sweep_end();
+    wait_quiet(name);
+
+    // Find when the burst is taken without a reset
+    pulse_setup(kind, 0, start);
+    waited = 0;
+    while (burst_taken_at <= start) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail("reset pulse", $sformatf("%s: no write-back burst within 3000 cycles", name));
+      end
+    end
+    delay = int'(burst_taken_at - start);
+    wait_quiet(name);
+    note($sformatf("%s: burst taken %0d cycles after the case starts", name, delay));
+    core_reset(3, 65);
+    wait_sweep_end();
+    wait_quiet(name);
+
+    for (int p = (delay > 10) ? delay - 10 : 1; p <= delay - 4; p++) begin
+      pulse_setup(kind, p, start);
+      fall_at = start + p;
+      pulse_at(fall_at);
+      wait_sweep_end();
+      check_snoop_writeback($sformatf("%s, reset pulse %0d cycles before the burst", name, delay - p));
+    end
+    check_writebacks($sformatf("%s, after the last reset pulse", name));
+  endtask
+
+  // A DTLB miss decided around a one-cycle reset
+  //
+  // The refill is held through the sweep, so that a tlb_miss sent for the
+  // discarded access is still unanswered when the next access misses.
+  task automatic pulse_dtlb();
+    l1d_request request;
+    vpn_t       lost_page;
+    vpn_t       next_page;
+    longint     start;
+    int         misses;
+    int         requests;
+
+    lost_page = new_page(41);
+    next_page = new_page(42);
+    for (int k = 1; k <= 6; k++) begin
+      refill_hold = 1'b1;
+      request = load(make_va(lost_page, 9, 0, 0));
+      while (!request.presented_once) begin
+        @(posedge clk);
+      end
+      start = request.first_at;
+      pulse_at(start + k);
+      wait_sweep_end();
+      misses = misses_of(next_page);
+      requests = requests_for(line_va(make_va(next_page, 10, 0, 0)));
+      request = load(make_va(next_page, 10, 1, 0), 4, 0, OUT_MISS);
+      wait_cycles(30);
+      refill_hold = 1'b0;
+      done_within(request, 600, $sformatf("DTLB miss %0d cycles after the presentation, load after the reset", k));
+      wait_quiet("DTLB miss at a reset");
+      if (misses_of(next_page) != misses + 1
+          || requests_for(line_va(make_va(next_page, 10, 0, 0))) != requests + 1) begin
+        fail("reset pulse", $sformatf("reset %0d cycles after a DTLB miss: the next load sent %0d tlb_miss and %0d l2_req for its own page, expected 1 and 1",
+                                      k, misses_of(next_page) - misses,
+                                      requests_for(line_va(make_va(next_page, 10, 0, 0))) - requests));
+      end
+    end
+    note("resets 1 to 6 cycles after a load that misses the DTLB: no tlb_miss after the reset acted, and the next load sent its own");
+  endtask
+
+  task automatic test_reset_pulse();
+    string only;
+
+    stop_background();
+    wait_quiet("before the reset pulse cases");
+    set_defaults();
+    fast_l2();
+    grant_e_pct = 100;
+    only = "";
+    void'($value$plusargs("pulse=%s", only));
+
+    // Pages in PN sets of their own, except the five of the walk
+    page_index = 2000;
+    for (int i = 0; i < 20; i++) begin
+      check_pages.push_back(new_page(i));
+    end
+    for (int i = 0; i < 17; i++) begin
+      victim_pages.push_back(new_page(20 + i));
+    end
+    snoop_page = new_page(37);
+    for (int i = 0; i < 5; i++) begin
+      walk_pages.push_back(new_page(38));
+    end
+    flush_pages[0] = new_page(39);
+    flush_pages[1] = new_page(40);
+
+    if (only == "" || only == "snoop") begin
+      note("one-cycle core reset at the write-back read of a snoop");
+      pulse_case(PULSE_SNOOP, "snoop");
+    end
+    if (only == "" || only == "victim") begin
+      note("one-cycle core reset at the write-back read of a victim");
+      pulse_case(PULSE_VICTIM, "victim");
+    end
+    if (only == "" || only == "flush") begin
+      note("one-cycle core reset as a flush's write-back read waits for the buffer");
+      pulse_case(PULSE_FLUSH, "flush");
+    end
+    if (only == "" || only == "walk") begin
+      note("one-cycle core reset at the write-back read of a page walk");
+      pulse_case(PULSE_WALK, "walk");
+    end
+    if (only == "" || only == "dtlb") begin
+      note("one-cycle core reset as a DTLB miss is decided");
+      pulse_dtlb();
+    end
+    flush_and_compare(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Page walk length
+  // ------------------------------------------------------------------
+  int walk_sets[$];
+  int walk_count;
+
+  // Time a DTLB refill from its transfer to the held access's l2_req
+  //
+  // With lines = 0 the refill takes an invalid PN entry. Otherwise the four
+  // entries of the PN set hold pages with resident lines, and the page in the
+  // entry that the round-robin pointer names holds the lines to walk.
+  task automatic walk_time(int pn_set, int lines, bit dirty, output int cycles);
+    l1d_request request;
+    vpn_t       pages[5];
+    vpn_t       walked;
+    longint     accepted;
+    line_addr_t line;
+    int         writebacks;
+    int         slot;
+
+    for (int p = 0; p < 5; p++) begin
+      pages[p] = new_page(pn_set);
+    end
+    walk_sets.delete();
+    for (int s = 0; s < 64 && lines > 0; s += 64 / lines) begin
+      walk_sets.push_back(s);
+    end
+
+    // Allocate the entries in order, the walked page in the pointer's entry
+    slot = walk_count % 4;
+    walked = pages[slot];
+    for (int p = 0; p < 4 && lines > 0; p++) begin
+      if (p == slot && dirty) begin
+        request = store(make_va(pages[p], walk_sets[0], 0, 0), rnd_chunk(), 3);
+      end else begin
+        request = load(make_va(pages[p], (p == slot) ? walk_sets[0] : 5 + p, 0, 0));
+      end
+      wait_quiet("page-number entries to walk");
+    end
+    for (int i = 1; i < walk_sets.size(); i++) begin
+      if (dirty) begin
+        request = store(make_va(walked, walk_sets[i], i % 4, 0), rnd_chunk(), 3);
+      end else begin
+        request = load(make_va(walked, walk_sets[i], i % 4, 0));
+      end
+    end
+    wait_quiet("lines of the page to walk");
+
+    writebacks = n_writebacks;
+    accepted = refill_accepted_at;
+    line = line_va(make_va(pages[4], 4, 0, 0));
+    request = load(make_va(pages[4], 4, 0, 0), 4, 0, OUT_MISS);
+    done_within(request, 3000, $sformatf("walk of %0d lines", lines));
+    wait_quiet("walk");
+    if (refill_accepted_at == accepted || line_request_line != line) begin
+      fail("walk", $sformatf("the held load of line %h saw no refill or no l2_req of its own", line));
+    end
+    cycles = int'(line_request_at - refill_accepted_at);
+    if (lines == 0) begin
+      return;
+    end
+
+    // Check that the walk took the pointer's entry and every line of its page
+    walk_count++;
+    if (dirty && (n_writebacks != writebacks + lines || last_wb_line[45:6] != tlb_table.lookup(walked).ppn)) begin
+      fail("walk", $sformatf("walk of a page with %0d dirty lines wrote back %0d lines, the last %h", lines,
+                             n_writebacks - writebacks, last_wb_line));
+    end
+    expect_snoop(line_va(make_va(walked, walk_sets[0], 0, 0)), 1'b0, 1'b0, 1'b0, "line of the walked page");
+    expect_snoop(line_va(make_va(pages[(slot + 1) % 4], 5 + (slot + 1) % 4, 0, 0)), 1'b0, 1'b1, 1'b0,
+                 "line of a page in another entry of the walked PN set");
+  endtask
+
+  task automatic test_walk();
+    int counts[3];
+    int base;
+    int cycles;
+    int limit;
+
+    stop_background();
+    wait_quiet("before the walk cases");
+    set_defaults();
+    fast_l2();
+    grant_e_pct = 100;
+    refill_lat_min = 1;
+    refill_lat_max = 1;
+    page_index = 2100;
+    core_reset(3, 65);
+    wait_sweep_end();
+    wait_quiet("walk");
+    walk_count = 0;
+
+    walk_time(9, 0, 1'b0, base);
+    note($sformatf("refill to l2_req without a walk: %0d cycles", base));
+    counts = '{1, 8, 64};
+    foreach (counts[i]) begin
+      for (int dirty = 0; dirty < 2; dirty++) begin
+        walk_time(10 + walk_count, counts[i], 1'(dirty), cycles);
+        cycles = cycles - base;
+        $display("walk lines=%0d state=%s cycles=%0d", counts[i], dirty ? "M" : "E", cycles);
+        // Hold each walk to the specified length. With a line in M in every
+        // set, each line waits for the burst before it, which has a figure of its own.
+        if (dirty && counts[i] == 64) begin
+          limit = 700;
+        end else if (dirty) begin
+          limit = 64 + 5 * counts[i];
+        end else begin
+          limit = 64 + 3 * counts[i];
+        end
+        if (cycles > limit) begin
+          fail("walk", $sformatf("walk of a page with %0d lines in %s took %0d cycles, at most %0d allowed", counts[i],
+                                 dirty ? "M" : "E", cycles, limit));
+        end
+      end
+    end
+    reg_expect(REG_PN_EVICTIONS, 6, "PN_EVICTIONS after six walks");
+    flush_and_compare(1'b0);
+    check_counters(1'b1);
+  endtask
+
   `include "panaro_l1d_tb_latency.svh"
 
   // ------------------------------------------------------------------
@@ -1470,6 +1967,8 @@
       "flush": test_flush();
       "replacement": test_replacement();
       "latency": test_latency();
+      "reset_pulse": test_reset_pulse();
+      "walk": test_walk();
       default: fail("setup", $sformatf("unknown test %s", name));
     endcase
   endtask
