@@ -23,8 +23,50 @@ center.*
 
 ## Status
 
+Three faults found after release 1.1 are repaired in the RTL and the
+project's checks:
+
+- A one-cycle `core_rst_n` pulse in the cycle in which the engine started a
+  write-back (of a snoop, a victim, a flush or a page walk) left the
+  write-back buffer filling for good, so every later write-back, and with it
+  every later snoop of a dirty line, victim eviction and flush, hung. The
+  buffer's reset now outranks a start in the same cycle (commit 925269d).
+  In the same commit, no `tlb_miss` rises in a cycle of the core reset, as
+  no `l2_req` already did.
+- The page walk took five cycles or more a set (322 cycles for one line in
+  E, 768 for a page with every line in M). It now reads one set a cycle and
+  stops only for a line of the page (commit 1544514): 66, 69, 80, 104, 255
+  and 700 cycles for 1, 1, 8, 8, 64 and 64 lines in E, M, E, M, E and M
+  (testbench run `test=translation,walk`, on both revisions' RTL), against
+  64 cycles plus write-backs.
+- The hold-loop check timed only the `way_hit` copy. It now times every
+  group of startpoints of the hold term (the `way_hit` copy, `hold_pre`, the
+  P3 state and, in the ECO revision, the fill hold's `p3_set`, `fill_set` and
+  P3 fill flag) to the address and enable pins of the 23 data and tag
+  macros, reports the worst path and the worst through the fill hold, and
+  fails on an empty group (commit ddb3abb; `make hold-loop-bad` shows the
+  failure in CI).
+
+The testbench has a test for each that fails on the RTL before the repair:
+one-cycle core resets at the write-back read of a snoop, a victim, a flush
+and a walk, each followed by checked write-backs of every kind, a DTLB miss
+decided as the reset comes, and the walk's length against the interface
+specification's figure.
+
+The repairs change the RTL after its freeze, so the 900 MHz revisions need
+a new layout. Its release check, run `release_1_1_1` (`make signoff
+GRADES=900mhz SIGNOFF_ARGS=--record` at commit b546a93 from a clean checkout
+with an empty `build/`, the flow on 12 threads), has started and has given
+no result yet; none of this README's layout figures come from it. Until it
+passes, no signed-off layout carries the repairs. A first attempt at commit
+ddb3abb, with the clock trunk's spacing raised to the kit's 0.072 um, was
+stopped in detailed routing, which still held 1,450 violations after eight
+iterations; commit e77fbdd restores the rule of every signed-off layout.
+The fill-order ECO script, `flow/eco_apply.tcl`, is applied to the new base
+unchanged.
+
 Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst))
-and stays the current release. Its figures come from run `release_1_1b`:
+and stays the current release, for the RTL before the repairs. Its figures come from run `release_1_1b`:
 `make signoff SIGNOFF_ARGS=--record` at that commit from a clean checkout
 with an empty `build/`, the flow on 8 threads, then `make handoff` in the
 same checkout ([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make
@@ -205,16 +247,20 @@ Still open for release 1.2: the spacing violation beside the clock trunk.
 Its cause is in the trunk's wiring rule, three times the width and twice
 the spacing on M6 and M7 (0.096 and 0.064 um), while the kit's LEF asks
 0.072 um beside a wire that wide; the router kept the rule's 0.064 um, the
-violation's gap. The rule's spacing has to rise to at least 0.072 um, which
-changes the trunk's wiring in both grades, so the 900 MHz revisions are
-closed again with it. Then a release check at a commit with it and 5bc79d7, as one
-`make signoff` of all four configurations from a clean checkout, with the
-grade's base and ECO signed off and every check passing, `make handoff` of
-all four, and `doc/release_1.2.rst`.
+violation's gap. A rule with 0.072 um of spacing did not route: the 900 MHz
+base still held 1,450 violations after eight iterations of detailed routing,
+and the grade was not routed with it. The width is not among the widths that
+the LEF's width table lists for M6 and M7 (0.032, 0.16, 0.288 um and up),
+which is the next thing to try. Then a release check of all four
+configurations, on the repaired RTL, as one `make signoff` from a clean
+checkout, with the grade's base and ECO signed off and every check passing,
+`make handoff` of all four, and `doc/release_1.2.rst`.
 
 ## Targets of the 900 MHz grade
 
-Figures rest on run `release_1_1b` (commit 8b3b87d). Every figure with an
+Layout figures rest on run `release_1_1b` (commit 8b3b87d), the RTL before
+the repairs; the workload and walk figures come from the testbench at this
+commit. Every figure with an
 SRAM on its path, the clock figures at the SRAM pins, the drop and the
 power rest on the SRAMs' typical-only views and are estimates.
 
@@ -223,9 +269,10 @@ power rest on the SRAMs' typical-only views and are estimates.
 | Load bandwidth | 16 bytes per cycle | 16.0 | 16.0 | sign-off bench `test=workload` |
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
+| Page walk, from a refill to the held access's `l2_req`, beyond the same refill without a walk | 64 cycles plus write-backs | repaired RTL: 66, 69, 80, 104, 255 and 700 cycles for 1, 1, 8, 8, 64 and 64 lines in E, M, E, M, E and M (release 1.1: 322 to 768) | the same | bench `test=translation,walk` |
 | Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +7.7 ps func, +663.6 ps shift (met) | +7.7 ps func, +663.6 ps shift (met) | sign-off slack |
 | Hold at FF | WNS >= 0 | +4.9 ps, both modes (met) | +5.3 ps, both modes (met) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps | +269.3 ps | hold-loop script |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps, from the `way_hit` copy only | +269.3 ps, from the `way_hit` copy only: the ECO's path through the fill hold was not timed | hold-loop script of release 1.1, before commit ddb3abb |
 | Clock insertion delay | at most 350 ps | 315.6 ps at SS, 235.0 ps at FF (met) | 315.6 ps at SS, 235.0 ps at FF (met) | clock script |
 | Clock skew, all sinks | at most 80 ps | 58.9 ps at SS, 50.6 ps at FF (met) | 58.9 ps at SS, 50.6 ps at FF (met) | clock script |
 | Clock slew at TT | at most 60 ps | sign-off clocks pass; 49.3 ps worst | sign-off clocks pass; 49.3 ps worst | sign-off clocks |
@@ -245,9 +292,12 @@ power rest on the SRAMs' typical-only views and are estimates.
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
-base bench, and each is proved to change nothing at the ports by induction
-over the RTL (`scripts/mutant_equiv/prove.sh`): a DTLB write guard (mutant
-1), the DTLB's shootdown guard of a refill (92) and an L2-port term (95). In
+base bench: a DTLB write guard (mutant 1), the DTLB's shootdown guard of a
+refill (93) and an L2-port term (96), numbered as drawn on the repaired RTL
+(1, 92 and 95 before it). Each was proved to change nothing at the ports by
+induction over the RTL of release 1.1 (`scripts/mutant_equiv/prove.sh`);
+the proofs have not been run again on the repaired RTL, which changes
+neither module's logic around them but does change `l1d_l2_port`. In
 the ECO revision the store-stream mutant of the fill state (107) survives
 too, because there no store meets a beat write outside a hold. In the ECO
 revision the spare flip-flop that holds the fill-active flag at P3 has no
@@ -314,7 +364,7 @@ sources, and rumur for the protocol models.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make ci-place` | synthesis through detailed placement, with the early sign-off run and the floorplan check |
 | `make placed-timing` | setup and hold at SS and FF on the placed design |
-| `make hold-loop` | the hold loop's slack on its own |
+| `make hold-loop` | the hold loop's slack on its own, from every group of the hold term's startpoints (`make hold-loop-bad` shows it failing on an empty group) |
 | `make route-repair` | timing repair on the routed database by ECO, written as the database that the finishing stage reads |
 | `make finish` | the flow to the routed and repaired database and GDS |
 | `make eco-bench` | the ECO revision's bench on the patched copy of the sources in `build/eco/` |
