@@ -81,6 +81,12 @@ hand-off view check                pass                        pass
 hand-off constraints check         pass, within 0.04 ps        pass, within 0.01 ps
 =================================  ==========================  ==========================
 
+The hold-loop check of this release timed the loop from the ``way_hit`` copy
+alone, so the ECO revision's figure is the base's path. The ECO's own part of
+the loop, from ``p3_set``, ``fill_set`` and the P3 fill flag through the fill
+hold, was not timed by it and is bounded only by the sign-off command's worst
+setup slack of that revision (+7.7 ps at SS).
+
 Main figures
 ------------
 
