@@ -522,7 +522,12 @@ module l1d_pn_cache
                         end
                     end
                     STEP_WAIT: begin
-                        step <= (job == JOB_WALK) ? STEP_WALK : STEP_DECIDE;
+                        if (job == JOB_WALK) begin
+                            step <= STEP_WALK;
+                        end
+                        else begin
+                            step <= STEP_DECIDE;
+                        end
                     end
                     STEP_DECIDE: begin
                         step <= STEP_DONE;
