@@ -55,7 +55,7 @@ specification's figure.
 
 The repairs change the RTL after its freeze, so the 900 MHz revisions need
 a new layout. Its release check, run `release_1_1_1` (`make signoff
-GRADES=900mhz SIGNOFF_ARGS=--record` at commit b546a93 from a clean checkout
+GRADES=900mhz SIGNOFF_ARGS=--record` at commit 0dc9797 from a clean checkout
 with an empty `build/`, the flow on 12 threads), has started and has given
 no result yet; none of this README's layout figures come from it. Until it
 passes, no signed-off layout carries the repairs. A first attempt at commit
