@@ -75,7 +75,7 @@ name in ``make model``.
        and a started write-back is finished from its buffer. The reset
        discards the contents, and a flush through the register port saves
        dirty lines first.
-     - ``bench run test=reset_core``
+     - ``bench run test=reset_core,reset_pulse``
    * - R7
      - A lock word is filled (count +1), upgraded (count +1 again) and snooped
        away (count -1) on each acquisition. After 127 rounds the 7-bit count
@@ -101,7 +101,7 @@ name in ``make model``.
      - A faulting refill ends the hold. The held access completes with
        ``done`` and ``core_rsp_error``, and nothing is written to the DTLB or
        the PN cache.
-     - ``bench run test=translation``
+     - ``bench run test=translation,walk``
    * - R10
      - The locked limits allow 96,000 cells, and the sign-off size check
        admits 1.5 times that, against an estimate of 48,000.
@@ -191,7 +191,7 @@ name in ``make model``.
      - serious
      - A shootdown that matches the VPN of an accepted refill not yet written
        discards that refill, and the miss is sent again on ``tlb_miss``.
-     - ``bench run test=translation``, model check ``mc_shootdown_during_refill``
+     - ``bench run test=translation,walk``, model check ``mc_shootdown_during_refill``
    * - R19
      - A load reads the macros one cycle before a fill beat writes its chunk.
        At P3 the chunk is already marked written, so the load hits and returns
@@ -211,7 +211,7 @@ name in ``make model``.
        are taken and dropped, and no new request is sent until they have all
        arrived. Only ``core_por_n`` clears the record and the write-back
        state.
-     - ``bench run test=reset_core``, model check ``mc_reset_drops_old_fill``
+     - ``bench run test=reset_core,reset_pulse``, model check ``mc_reset_drops_old_fill``
    * - R21
      - A store is presented in cycle t and a load that misses in t+1. The
        load's miss decision falls in the store's write cycle, where the plan
@@ -230,7 +230,7 @@ name in ``make model``.
      - serious
      - A shootdown that matches the VPN of an outstanding ``tlb_miss``
        discards its refill whenever it arrives, and the miss is sent again.
-     - ``bench run test=translation``, model check
+     - ``bench run test=translation,walk``, model check
        ``mc_shootdown_before_refill``
    * - R23
      - A line request is outstanding for a new page whose count is still 0.

@@ -1006,12 +1006,16 @@ Run                                     What it covers
 ``test=coherence``                      snoops and victim write-backs against store streams, two cores on
                                         one line, loads under a fill, stores to the set of a fill beside
                                         its beats, 200 rounds of read, upgrade and snoop
-``test=translation``                    faults, page-number evictions and walks, reuse of an entry whose
-                                        count a snoop brought to zero, shootdowns racing refills
-``test=reset_core``                     core resets with transfers in flight, resets of two cycles and of
+``test=translation,walk``               faults, page-number evictions and walks, reuse of an entry whose
+                                        count a snoop brought to zero, shootdowns racing refills, then
+                                        the walk's length with 1, 8 and 64 lines in E and in M against the
+                                        interface's figure
+``test=reset_core,reset_pulse``         core resets with transfers in flight, resets of two cycles and of
                                         one cycle at each cycle of a line miss, an access in the first
                                         cycle after the sweep, and a load and a store beside a snoop
-                                        accepted in that cycle
+                                        accepted in that cycle, then one-cycle resets around the
+                                        write-back read of a snoop, a victim, a flush and a walk, each
+                                        followed by write-backs of every kind, and around a DTLB miss
 ``test=reset_reg``                      register-port resets at each point of a read
 ``test=flush``                          flushes under traffic and a flush started during a flush
 ``test=replacement``                    the DTLB order and the pseudo-LRU victim in every set
