@@ -51,7 +51,11 @@ The testbench has a test for each that fails on the RTL before the repair:
 one-cycle core resets at the write-back read of a snoop, a victim, a flush
 and a walk, each followed by checked write-backs of every kind, a DTLB miss
 decided as the reset comes, and the walk's length against the interface
-specification's figure.
+specification's figure. Each case sweeps the pulse over seven edges before
+its burst; after six of them only a snoop's write-back is checked, which a
+stuck buffer also blocks, and every kind is checked after the seventh. A
+new monitor in every run fails when `l2_req` or `tlb_miss` rises from the
+edge after the reset is sampled to the end of the sweep.
 
 The repairs change the RTL after its freeze, so the 900 MHz revisions need
 a new layout. Its release check, run `release_1_1_1` (`make signoff
