@@ -302,10 +302,10 @@ Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
 base bench: a DTLB write guard (mutant 1), the DTLB's shootdown guard of a
 refill (93) and an L2-port term (96), numbered as drawn on the repaired RTL
-(1, 92 and 95 before it). Each was proved to change nothing at the ports by
-induction over the RTL of release 1.1 (`scripts/mutant_equiv/prove.sh`);
-the proofs have not been run again on the repaired RTL, which changes
-neither module's logic around them but does change `l1d_l2_port`. In
+(1, 92 and 95 before it). Each is proved to change nothing at the ports by
+induction (`scripts/mutant_equiv/prove.sh`), run again on the repaired RTL
+at commit 6e870df: all three proved, in 34 parts, and each proof's bad
+input (`tests/cases/mutant_*.patch`) still gives a counterexample. In
 the ECO revision the store-stream mutant of the fill state (107) survives
 too, because there no store meets a beat write outside a hold. In the ECO
 revision the spare flip-flop that holds the fill-active flag at P3 has no
@@ -332,7 +332,7 @@ was worked at its cause:
 | Clock tree | trunk and taps by script, trees behind the large gates built by location with leaves split by radius only where needed, trunk rule at three times the minimum width, clock leaves over 52 ps at TT split after routing | sign-off clocks and the clock script pass |
 | Static IR drop | grid redesigned over the tag column and at the bumps | 1.21% VDD, 0.96% VSS (estimate, `release_1_1b`) |
 | RTL check | synthesis without state recoding | sign-off rtl passes |
-| Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 92 and 95 |
+| Surviving mutants | fill beat cycle specified and tested, the three survivors proved equivalent | bench, coverage and mutant runs; `prove.sh` on mutants 1, 93 and 96 (the repaired RTL) |
 | Slew at every corner | 10% margin at global route, slew repair after routing, buffers for the loads that extraction reads over the limit, taps and select cells out of the channel mouths | no pin over the limit at sign-off |
 | ECO route | new flip-flop on its leaf's scan enable; each detailed route in an OpenROAD session of its own, after the router kept stale state in the session that stopped on DRT-1231 | 0 markers in the second session (`eco_session`) |
 | Metal-only ECO | 79 spare islands placed by script before global placement, inputs tied, flip-flops on the nearest ungated leaf and in the chains; the ECO script maps the change onto the nearest unused spares and routes only its nets, each post-route and ECO route in a session of its own | 21 spares, 44 nets, base layers frozen (`release_1_1b`) |
