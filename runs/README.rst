@@ -96,6 +96,7 @@ release_1_2c, 1 GHz base   routed, repaired    -3.6       -3.6        +8.7      
 grade_1ghz_4, 1 GHz base   routed, repaired    +6.0       0           +8.7       0          0      6,964
 grade_1ghz_4, 1 GHz ECO    routed, ECO         +6.0       0           +8.6       0          0      6,964
 trunk_spacing, 900 base    detailed route      not timed  not timed   not timed  0          1,450  stopped
+trunk_spacing, continued   detailed route      not timed  not timed   not timed  0          601    stopped
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -176,8 +177,10 @@ The records:
   ECO steps did not run
 - ``grade_1ghz_4.rst``: the trial of the buffer on the longest wire of a path left failing, one
   post-route round on the finished route of ``release_1_2c``'s grade, then its sign-off
-- ``trunk_spacing.rst``: the clock trunk's rule at the kit's 0.072 um of spacing, whose detailed
-  routing did not converge on the 900 MHz base
+- ``trunk_spacing.rst``: the clock trunk's rule at the kit's 0.072 um of spacing on the 900 MHz
+  base, first stopped in detailed routing as if it did not converge, then routed further and
+  set beside the old rule's route: the markers of both sit at one crowded channel mouth, and the
+  new rule's route falls faster
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 
