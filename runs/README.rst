@@ -181,6 +181,9 @@ The records:
   base, first stopped in detailed routing as if it did not converge, then routed further and
   set beside the old rule's route: the markers of both sit at one crowded channel mouth, and the
   new rule's route falls faster
+- ``band_crowding.rst``: the band below the channel mouth of ways 10 and 11, where the
+  repaired RTL's route in ``release_1_1_1b`` converges slowly, what fills it, and three
+  changes of the placement step tried at placement, none kept
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 

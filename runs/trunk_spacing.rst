@@ -67,7 +67,7 @@ route of the 0.064 um build, the standard cells fill 65 and 70% of the two
 against 40 to 60% around them.
 
 So the slow convergence is the repaired RTL's crowding at that mouth, with
-either rule, and the 0.072 um rule is not its cause: its route falls faster
+either rule (``band_crowding.rst``), and the 0.072 um rule is not its cause: its route falls faster
 than the old rule's at every iteration compared. Whether either reaches the
 few markers that the post-route stage clears was not seen here, since the
 one route was stopped and the other was still running when this was

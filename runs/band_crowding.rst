@@ -1,0 +1,78 @@
+The band below the channel mouth of ways 10 and 11
+==================================================
+
+The detailed route of release check ``release_1_1_1b`` (commit 6e870df,
+the repaired RTL) falls slowly: 26,352 markers after the first iteration,
+2,558 after the tenth. The router's report after iteration 5 places
+3,195 of its 3,556 markers in x 80 to 120 um and y 120 to 140 um, the band
+below the mouth of the north pin channel between data ways 10 and 11 (x
+89.1 to 103.1 um; the band's top edge, the macros' lower edge, at y
+146.3 um). The trunk rule's trial routes have their markers there too
+(``trunk_spacing.rst``). This record finds what fills the spot and tries
+three changes of the placement step that puts it there, each judged at
+placement. None is kept.
+
+What fills it
+-------------
+
+The densest 8 um square of the band within 24 um of each mouth, as a share
+of its area in standard cells, on the databases of ``release_1_1_1b``:
+
+========  ===========  ==========  ==============
+Mouth     placement    tree stage  global route
+========  ===========  ==========  ==============
+ways 0/1  53%          60%         62%
+ways 2/3  55%          63%         66%
+ways 4/5  60%          65%         66%
+ways 6/7  53%          60%         66%
+ways 8/9  57%          65%         70%
+10/11     71%          74%         75%
+12/13     63%          66%         66%
+14/15     45%          48%         57%
+========  ===========  ==========  ==============
+
+The square at 10/11 (98 to 106 um, 132 to 140 um) holds 26.0 um2 of the way
+select's cells that combine both macro rows after placement, 9.3 um2 of
+flip-flops and 10.4 um2 of other cells. After global placement it held
+8.5 um2 of those select cells (45% of the square in all); ``flow/place.tcl``
+then moves the select cells that the placer left in the pin channels into
+the band, at 16 depths from 2 to 18 um from its edge and spread across the
+mouth, and that move brings the other 19 um2 (75% after the repair that
+follows). The placer leaves most such cells in the channels beside the
+corridor from the select to the response pins: after placement, 2,272 of
+the select cells that combine both rows stand within 20 um of the band's
+north edge, 2,028 of them between x 40 and 110 um, and 536 between x 90 and
+100 um.
+
+Changes tried at placement
+--------------------------
+
+Each trial re-ran the placement stage from the synthesis and floorplan of
+``release_1_1_1b`` on 8 threads, with one change to ``flow/place.tcl``.
+Placed timing is that of ``scripts/placed_timing.tcl`` at SS with ideal
+clocks.
+
+=================================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ===========
+Placement                          0/1    2/3    4/5    6/7    8/9    10/11  12/13  14/15  way select  store merge
+=================================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ===========
+``release_1_1_1b`` (16 depths)     53%    55%    60%    53%    57%    71%    63%    45%    -21.1 ps    +82.5 ps
+32 depths, to 34 um                53%    64%    64%    52%    57%    65%    64%    45%    -48.6 ps    +51.2 ps
+distance from the channel's        53%    54%    59%    53%    57%    68%    62%    45%    -34.4 ps    +75.7 ps
+center line tripled, not doubled
+a moved cell goes deeper until     53%    74%    68%    53%    57%    79%    73%    45%    -69.8 ps    +57.2 ps
+its 4 um square stays within the
+placement density (0.58, cells
+padded by a site each side)
+=================================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ===========
+
+Deeper or wider spreading lowers the square at 10/11 by 3 to 6 points and
+costs the way select 13 to 27 ps at placement. The third trial found no
+room: the band around the mouth is already past the placement density once
+the cells' padding is counted, so 620 of the 936 moved cells went to the
+band's middle, where the cells from the north and south channels met at
+79%. The crowding is that of the band itself at the corridor, not of the
+move's steps alone, and a fix needs room made there (other logic kept out
+of that part of the band, or the select's merge levels given room by the
+floorplan), judged at placement and global route before a release check
+routes it. Until then ``release_1_1_1b`` runs with the placement of
+6e870df.
