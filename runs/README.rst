@@ -97,6 +97,12 @@ grade_1ghz_4, 1 GHz base   routed, repaired    +6.0       0           +8.7      
 grade_1ghz_4, 1 GHz ECO    routed, ECO         +6.0       0           +8.6       0          0      6,964
 trunk_spacing, 900 base    detailed route      not timed  not timed   not timed  0          1,450  stopped
 trunk_spacing, continued   detailed route      not timed  not timed   not timed  0          601    stopped
+release_1_1_1b, 900 base   detailed placement  -21.1      not timed   not timed  not run    none   not measured
+release_1_1_1b, 900 base   global route        -23.5      not timed   +15.0      0          none   6,966
+band_crowding, 32 depths   detailed placement  -48.6      not timed   not timed  not run    none   not measured
+band_crowding, tripled     detailed placement  -34.4      not timed   not timed  not run    none   not measured
+band_crowding, capped      detailed placement  -69.8      not timed   not timed  not run    none   not measured
+grade_1ghz_5 (1 GHz)       global route        -29.9      not timed   +15.0      0          none   7,075
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -108,6 +114,11 @@ figure differs by under 1 ps from the flow's own. The tree-stage and global-rout
 standard cells, taps and fill aside. The ``route_repair`` figures marked est. are the
 stage's own timing on extracted parasitics after its repair and before its
 ECO route, which was stopped.
+
+The ``release_1_1_1b``, ``band_crowding`` and ``grade_1ghz_5`` rows are timed by
+``scripts/placed_timing.tcl`` (the global-route rows on the router's
+parasitics with propagated clocks), and their hold figure is the flow's own
+after its repair at global route.
 
 The ``grade_trial`` rows are the 1 GHz grade's, timed at 1.0 ns by
 ``scripts/placed_timing.tcl`` (its t2 tree-stage setup figure is a port
@@ -181,6 +192,9 @@ The records:
   base, first stopped in detailed routing as if it did not converge, then routed further and
   set beside the old rule's route: the markers of both sit at one crowded channel mouth, and the
   new rule's route falls faster
+- ``grade_1ghz_5.rst``: the 1 GHz grade on the repaired RTL with the trunk rule at 0.072 um, to
+  global route: the page walk misses by 29.9 ps, and the band at the mouth of ways 10 and 11
+  is as crowded as at 900 MHz
 - ``band_crowding.rst``: the band below the channel mouth of ways 10 and 11, where the
   repaired RTL's route in ``release_1_1_1b`` converges slowly, what fills it, and three
   changes of the placement step tried at placement, none kept
