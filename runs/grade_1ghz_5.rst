@@ -69,6 +69,18 @@ repaired misses of that size (-31.7 ps at extraction in ``release_1_1``),
 so the 900 MHz figure decides nothing yet; at 1 GHz the walk path is the
 grade's largest miss.
 
+By the RTL, the set register reaches ``line_index_q`` through the
+pseudo-LRU: ``bg_set`` is the victim set of ``u_plru``, which selects that
+set's tree from 64 (``tree[vic_set]``) and walks it to ``vic_way``;
+``line_way`` takes the victim when no way matches, and ``line_index_q``
+takes the index field of ``entries[line_way]``, a 16-to-1 choice. The
+netlist's cells are flat and unnamed on that stretch, so this reading of
+the path was not checked gate by gate. A victim way chosen a cycle earlier,
+from the set already known when the tag row is read, would take the
+64-to-1 choice off the path, but it needs the pseudo-LRU's updates of that
+cycle forwarded, and it changes the RTL, which the grade allows only with a
+reason from a report, a review and the 900 MHz revisions closed again.
+
 The densest 8 um square of the band at each channel mouth, as in
 ``band_crowding.rst``, reads 76% at the mouth of ways 10 and 11 on this
 database (75% at 900 MHz) and 50 to 68% at the other seven, so the grade's
