@@ -9,7 +9,7 @@ below the mouth of the north pin channel between data ways 10 and 11 (x
 89.1 to 103.1 um; the band's top edge, the macros' lower edge, at y
 146.3 um). The trunk rule's trial routes have their markers there too
 (``trunk_spacing.rst``). This record finds what fills the spot and tries
-three changes of the placement step that puts it there, each judged at
+four changes of the placement step that puts it there, each judged at
 placement. None is kept.
 
 What fills it
@@ -59,14 +59,17 @@ Placement                          0/1    2/3    4/5    6/7    8/9    10/11  12/
 32 depths, to 34 um                53%    64%    64%    52%    57%    65%    64%    45%    -48.6 ps    +51.2 ps
 distance from the channel's        53%    54%    59%    53%    57%    68%    62%    45%    -34.4 ps    +75.7 ps
 center line tripled, not doubled
+each channel's cells spread        53%    54%    60%    52%    57%    65%    61%    45%    -40.9 ps    +68.5 ps
+evenly by rank over the same
+width, twice the channel's
 a moved cell goes deeper until     53%    74%    68%    53%    57%    79%    73%    45%    -69.8 ps    +57.2 ps
 its 4 um square stays within the
 placement density (0.58, cells
 padded by a site each side)
 =================================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ===========
 
-Deeper or wider spreading lowers the square at 10/11 by 3 to 6 points and
-costs the way select 13 to 27 ps at placement. The third trial found no
+Deeper, wider or even spreading lowers the square at 10/11 by 3 to 6
+points and costs the way select 13 to 27 ps at placement. The third trial found no
 room: the band around the mouth is already past the placement density once
 the cells' padding is counted, so 620 of the 936 moved cells went to the
 band's middle, where the cells from the north and south channels met at
