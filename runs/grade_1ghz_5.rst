@@ -8,8 +8,10 @@ at the kit's 0.072 um of spacing on M6 and M7: commit b657bbb (branch
 empty ``build/``, the flow on the grade's pinned 7 threads, beside release
 check ``release_1_1_1b``. It is a trial: nothing of it is signed off or
 recorded. Its detailed route was started after global route, to see
-whether the new rule routes on the grade, and had given no result when
-this was written.
+whether the new rule routes on the grade, and stopped after its first
+iteration (25,852 markers), once the route of ``release_1_1_1b`` beside it
+showed that a route through the crowded band below would not end within
+hours (``band_crowding.rst``).
 
 Stages
 ------
