@@ -63,7 +63,7 @@ Its release check, run `release_1_1_1b` (`make signoff GRADES=900mhz
 SIGNOFF_ARGS=--record` at commit 6e870df from a clean checkout with an
 empty `build/`, the flow on its pinned 8 threads), was in its detailed
 route when these figures were written, with 1,666 markers after 12
-iterations, each iteration slower than the last (33.5 minutes for the
+iterations, its iterations growing longer (33.5 minutes for the
 twelfth), so it will not pass as it stands: the repaired RTL's placement
 crowds the band below the mouth of the north pin channel between data ways
 10 and 11, where the way select's cells that combine both macro rows gather
