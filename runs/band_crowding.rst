@@ -13,9 +13,10 @@ post-route stage routes every net again. The router's report after iteration 5 p
 below the mouth of the north pin channel between data ways 10 and 11 (x
 89.1 to 103.1 um; the band's top edge, the macros' lower edge, at y
 146.3 um). The trunk rule's trial routes have their markers there too
-(``trunk_spacing.rst``). This record finds what fills the spot and tries
-four changes of the placement step that puts it there, each judged at
-placement. None is kept.
+(``trunk_spacing.rst``). This record finds what fills the spot, tries
+four changes of the placement step that puts it there and one of the
+response pins, each judged at placement, and sets the placement of release
+1.1's RTL beside it. None of the changes is kept.
 
 What fills it
 -------------
@@ -84,3 +85,23 @@ of that part of the band, or the select's merge levels given room by the
 floorplan), judged at placement and global route before a release check
 routes it. Until then ``release_1_1_1b`` runs with the placement of
 6e870df.
+
+Against the RTL before the repairs
+----------------------------------
+
+The placement stage of commit 8b3b87d (release 1.1) was run again from a
+clean checkout on 8 threads. Its densest squares read 57, 57, 60, 49, 50,
+59, 61 and 41% at the eight mouths in the order above, 59% at 10/11. There
+1,183 of the select cells that combine both rows stand in the band's
+middle (more than 20 um from both edges) and 1,012 within 20 um of its
+north edge between x 40 and 110 um; in ``release_1_1_1b`` 307 and 2,028.
+The flow places the pins from a first placement, and the response pins
+(``core_rsp_data``) stand at y 112 to 138 um there, against 127 to 145 um
+in ``release_1_1_1b``, whose band runs from 86.2 to 146.3 um. A fifth
+trial held the response pins (``core_rsp_*``) within 15 um of the band's
+middle in ``flow/pin_place.tcl``: they came to y 118 to 131 um and the way
+select to +20.1 ps at placement, but the square at 10/11 still read 73%
+(north-edge count 1,793 between x 40 and 110 um, middle 475), and a path
+from ``p3_size[2]`` to ``core_rsp_data[69]`` became the worst at -29.6 ps.
+So the response pins' drift does not by itself explain where the placer
+puts the merge levels, and the change is not kept either.
