@@ -75,7 +75,10 @@ pass. Four changes of the
 step that moves those cells into the band were tried at placement and none
 is kept: the band there is crowded before the move, and spreading the
 cells wider, deeper or evenly lowers that square by 3 to 6 points for 13 to 27 ps of the way select's
-slack ([runs/band_crowding.rst](runs/band_crowding.rst)). At global route
+slack. Holding the response pins at the band's middle left the square at
+73%. Release 1.1's RTL, placed again by its own flow, reads 59% there, with
+most of those cells in the middle of the band, not at its north edge
+([runs/band_crowding.rst](runs/band_crowding.rst)). At global route
 this run's page walk misses by 23.5 ps at SS, which the post-route stage
 has yet to repair ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). An
 earlier start at commit 0dc9797 on 12 threads (`release_1_1_1`) was
