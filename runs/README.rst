@@ -99,6 +99,7 @@ trunk_spacing, 900 base    detailed route      not timed  not timed   not timed 
 trunk_spacing, continued   detailed route      not timed  not timed   not timed  0          601    stopped
 release_1_1_1b, 900 base   detailed placement  -21.1      not timed   not timed  not run    none   not measured
 release_1_1_1b, 900 base   global route        -23.5      not timed   +15.0      0          none   6,966
+release_1_1_1b, 900 base   detailed route      not timed  not timed   not timed  0          1,532  stopped
 band_crowding, 32 depths   detailed placement  -48.6      not timed   not timed  not run    none   not measured
 band_crowding, tripled     detailed placement  -34.4      not timed   not timed  not run    none   not measured
 band_crowding, capped      detailed placement  -69.8      not timed   not timed  not run    none   not measured

@@ -3,12 +3,13 @@ The band below the channel mouth of ways 10 and 11
 
 The detailed route of release check ``release_1_1_1b`` (commit 6e870df,
 the repaired RTL) falls slowly: 26,352 markers after the first iteration,
-2,558 after the tenth and 1,666 after the twelfth. Its iterations grow
+2,558 after the tenth and 1,532 after the thirteenth. Its iterations grow
 longer as the markers gather in one spot, where few of the router's 8
-threads have work: the eighth to the twelfth took 6.8, 13.6, 21.9, 25.9
-and 33.5 minutes, with little more CPU time than elapsed time in the last.
-At that pace the route's 24 iterations would not end within hours, and the
-post-route stage routes every net again. The router's report after iteration 5 places
+threads have work: the eighth to the thirteenth took 6.8, 13.6, 21.9, 25.9,
+33.5 and 39.1 minutes, with little more CPU time than elapsed time in the
+last. At that pace the route's 24 iterations would not end within hours,
+and the post-route stage routes every net again, so the run was stopped
+there. The router's report after iteration 5 places
 3,195 of its 3,556 markers in x 80 to 120 um and y 120 to 140 um, the band
 below the mouth of the north pin channel between data ways 10 and 11 (x
 89.1 to 103.1 um; the band's top edge, the macros' lower edge, at y

@@ -61,10 +61,10 @@ The repairs change the RTL after its freeze, so the 900 MHz revisions need
 a new layout, and none of this README's layout figures come from one yet.
 Its release check, run `release_1_1_1b` (`make signoff GRADES=900mhz
 SIGNOFF_ARGS=--record` at commit 6e870df from a clean checkout with an
-empty `build/`, the flow on its pinned 8 threads), was in its detailed
-route when these figures were written, with 1,666 markers after 12
-iterations, its iterations growing longer (33.5 minutes for the
-twelfth), so it will not pass as it stands: the repaired RTL's placement
+empty `build/`, the flow on its pinned 8 threads), was stopped in its
+detailed route with 1,532 markers after 13 iterations, its iterations
+growing longer (39.1 minutes for the thirteenth), since it could not pass
+as it stands: the repaired RTL's placement
 crowds the band below the mouth of the north pin channel between data ways
 10 and 11, where the way select's cells that combine both macro rows gather
 (75% of an 8 um square after global route, against at most 70% at the
