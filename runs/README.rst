@@ -106,6 +106,7 @@ band_crowding, capped      detailed placement  -69.8      not timed   not timed 
 band_crowding, by rank     detailed placement  -40.9      not timed   not timed  not run    none   not measured
 band_crowding, 8b3b87d     detailed placement  not timed  not timed   not timed  not run    none   not measured
 band_crowding, pins        detailed placement  -29.6      not timed   not timed  not run    none   not measured
+band_crowding, 1.1 pins    detailed placement  -26.5      not timed   not timed  not run    none   not measured
 grade_1ghz_5 (1 GHz)       global route        -29.9      not timed   +15.0      0          none   7,075
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
@@ -202,7 +203,7 @@ The records:
 - ``band_crowding.rst``: the band below the channel mouth of ways 10 and 11, where the
   repaired RTL's route in ``release_1_1_1b`` converges slowly, what fills it, four
   changes of the placement step and one of the response pins tried at placement, none kept,
-  and the placement of release 1.1's RTL beside it
+  the placement of release 1.1's RTL beside it, and release 1.1's pins, which bring the mouth to 63%
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
 

@@ -17,7 +17,8 @@ below the mouth of the north pin channel between data ways 10 and 11 (x
 (``trunk_spacing.rst``). This record finds what fills the spot, tries
 four changes of the placement step that puts it there and one of the
 response pins, each judged at placement, and sets the placement of release
-1.1's RTL beside it. None of the changes is kept.
+1.1's RTL beside it. None of the first five is kept; the sixth, release 1.1's
+pins, is the candidate.
 
 What fills it
 -------------
@@ -106,3 +107,32 @@ select to +20.1 ps at placement, but the square at 10/11 still read 73%
 from ``p3_size[2]`` to ``core_rsp_data[69]`` became the worst at -29.6 ps.
 So the response pins' drift does not by itself explain where the placer
 puts the merge levels, and the change is not kept either.
+
+Release 1.1's pins
+------------------
+
+The flow of ``release_1_1_1b`` places the pins itself, from a first
+placement, and for the repaired RTL it moved 949 of the 967 signal pins
+from where release 1.1 had them. A sixth trial put every signal pin back
+where release 1.1's placement has them (its pin file, written by ``make
+pin-file`` from the placement of 8b3b87d above and equal to the grade's pin
+file before commit c072073), after the stock pin placer, as the 1 GHz grade
+already does (``flow/pin_restore.tcl``):
+
+===============================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ==========
+Placement                        0/1    2/3    4/5    6/7    8/9    10/11  12/13  14/15  way select  page walk
+===============================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ==========
+``release_1_1_1b``, own pins     53%    55%    60%    53%    57%    71%    63%    45%    -21.1 ps    +22.5 ps
+release 1.1's pins               55%    57%    60%    52%    45%    63%    62%    45%    -26.5 ps    +23.3 ps
+===============================  =====  =====  =====  =====  =====  =====  =====  =====  ==========  ==========
+
+With release 1.1's pins the select cells that combine both rows stand
+mostly in the band's middle again (1,349 there, 731 within 20 um of its
+north edge between x 40 and 110 um), and the densest square at any mouth
+is 63%. A repair of the RTL has no reason to move the block's pins, which
+the chip's floorplan and the integration notes rely on, so this is the
+change to take once a build of it routes: commit 71c9e1c (branch
+``fix-release-pins``) puts release 1.1's pins back in both grades. A build of it (``make signoff GRADES=900mhz`` from a
+clean checkout, the flow on 8 threads, without recording) was started to
+judge it at global route and in detailed routing; it had given no result
+when this was written.

@@ -77,8 +77,16 @@ is kept: the band there is crowded before the move, and spreading the
 cells wider, deeper or evenly lowers that square by 3 to 6 points for 13 to 27 ps of the way select's
 slack. Holding the response pins at the band's middle left the square at
 73%. Release 1.1's RTL, placed again by its own flow, reads 59% there, with
-most of those cells in the middle of the band, not at its north edge
-([runs/band_crowding.rst](runs/band_crowding.rst)). At global route
+most of those cells in the middle of the band, not at its north edge. The
+cause is the pins: the flow places them from a first placement, and for
+the repaired RTL it moved 949 of the 967 signal pins from where release 1.1
+had them. Put back where release 1.1 has them, the repaired RTL's placement
+keeps those cells in the band's middle again, and its densest square at any
+mouth reads 63% ([runs/band_crowding.rst](runs/band_crowding.rst)). A
+repair has no reason to move the block's pins, so both grades are to keep
+release 1.1's pins: commit 71c9e1c on branch `fix-release-pins` does that,
+and a build of it was started to judge it at global route and in detailed
+routing; it is not in the main line until that build routes. At global route
 this run's page walk misses by 23.5 ps at SS, which the post-route stage
 has yet to repair ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). An
 earlier start at commit 0dc9797 on 12 threads (`release_1_1_1`) was
