@@ -59,47 +59,51 @@ edge after the reset is sampled to the end of the sweep.
 
 The repairs change the RTL after its freeze, so the 900 MHz revisions need
 a new layout, and none of this README's layout figures come from one yet.
-Its release check, run `release_1_1_1b` (`make signoff GRADES=900mhz
-SIGNOFF_ARGS=--record` at commit 6e870df from a clean checkout with an
-empty `build/`, the flow on its pinned 8 threads), was stopped in its
-detailed route with 1,532 markers after 13 iterations, its iterations
-growing longer (39.1 minutes for the thirteenth), since it could not pass
-as it stands: the repaired RTL's placement
-crowds the band below the mouth of the north pin channel between data ways
-10 and 11, where the way select's cells that combine both macro rows gather
-(75% of an 8 um square after global route, against at most 70% at the
-other seven mouths). The post-route stage routes every net again from the
-guides in its first round and stops if that route ends with markers. The
-900 MHz revisions need a placement fix there before a release check can
-pass. Four changes of the
-step that moves those cells into the band were tried at placement and none
-is kept: the band there is crowded before the move, and spreading the
-cells wider, deeper or evenly lowers that square by 3 to 6 points for 13 to 27 ps of the way select's
-slack. Holding the response pins at the band's middle left the square at
-73%. Release 1.1's RTL, placed again by its own flow, reads 59% there, with
-most of those cells in the middle of the band, not at its north edge. The
-cause is the pins: the flow places them from a first placement, and for
-the repaired RTL it moved 949 of the 967 signal pins from where release 1.1
-had them. Put back where release 1.1 has them, the repaired RTL's placement
-keeps those cells in the band's middle again, and its densest square at any
-mouth reads 63% ([runs/band_crowding.rst](runs/band_crowding.rst)). A
-repair has no reason to move the block's pins, so both grades are to keep
-release 1.1's pins: commit 71c9e1c on branch `fix-release-pins` does that,
-and a build of it was started to judge it at global route and in detailed
-routing; it is not in the main line until that build routes. At global route
-this run's page walk misses by 23.5 ps at SS, which the post-route stage
-has yet to repair ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). An
-earlier start at commit 0dc9797 on 12 threads (`release_1_1_1`) was
-stopped at global route. The commits after 6e870df
-change documents and run records. Until a release check passes, no
-signed-off layout carries the repairs. A start at commit ddb3abb, with the
-clock trunk's spacing raised to the kit's 0.072 um, was stopped in detailed
-routing as if that rule kept it from converging; routed further, it fell
-faster than the old rule's route, and its markers stood at the same mouth.
-Commit e77fbdd had restored the rule of every signed-off layout, and this
-release check keeps it.
-The fill-order ECO script, `flow/eco_apply.tcl`, is applied to the new base
-unchanged.
+Until a release check passes, no signed-off layout carries the repairs.
+
+- Release check `release_1_1_1b` (`make signoff GRADES=900mhz
+  SIGNOFF_ARGS=--record` at commit 6e870df from a clean checkout with an
+  empty `build/`, the flow on its pinned 8 threads) was stopped in its
+  detailed route with 1,532 markers after 13 iterations, its iterations
+  growing longer (39.1 minutes for the thirteenth), since it could not
+  pass. The markers gather in the band below the mouth of the north pin
+  channel between data ways 10 and 11, where the way select's cells that
+  combine both macro rows crowd 75% of an 8 um square after global route
+  (at most 70% at the other seven mouths), and the post-route stage routes
+  every net again from the guides in its first round and stops if that
+  route ends with markers. At global route its page walk also missed by
+  23.5 ps at SS, which the post-route stage did not reach
+  ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). An earlier start at
+  commit 0dc9797 on 12 threads (`release_1_1_1`) was stopped at global
+  route.
+- The cause is the pins. The flow places them from a first placement, and
+  for the repaired RTL it moved 949 of the 967 signal pins from where
+  release 1.1 had them; the way select's merge cells then went to the
+  band's north edge. Release 1.1's RTL, placed again by its own flow, reads
+  59% at that mouth with those cells in the band's middle, and the repaired
+  RTL placed with release 1.1's pins reads 63% at its densest mouth, with
+  them in the middle again. Five changes of the placement itself (spreading
+  the moved cells deeper, wider or evenly, capping their density, holding
+  only the response pins at the band's middle) left the mouth at 65 to 79%,
+  and the four that move the cells cost the way select 13 to 49 ps at
+  placement
+  ([runs/band_crowding.rst](runs/band_crowding.rst)).
+- A repair has no reason to move the block's pins, which the chip's
+  floorplan relies on, so both grades are to keep release 1.1's pins:
+  commit 71c9e1c on branch `fix-release-pins` puts them back after the
+  stock pin placer, as the 1 GHz grade already did with the 900 MHz base's
+  pins. A build of it was started to judge it at global route and in
+  detailed routing, and had given no result when this was written; it is
+  not in the main line until that build routes.
+- A start at commit ddb3abb, with the clock trunk's spacing raised to the
+  kit's 0.072 um, was stopped in detailed routing as if that rule kept it
+  from converging; routed further, it fell faster than the old rule's
+  route, and its markers stood at the same mouth
+  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)). Commit e77fbdd had
+  restored the rule of every signed-off layout, and the main line keeps it.
+- The fill-order ECO script, `flow/eco_apply.tcl`, is applied to the new
+  base unchanged. The commits after 6e870df change documents and run
+  records.
 
 Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst))
 and stays the current release, for the RTL before the repairs. Its figures come from run `release_1_1b`:
