@@ -134,5 +134,6 @@ the chip's floorplan and the integration notes rely on, so this is the
 change to take once a build of it routes: commit 71c9e1c (branch
 ``fix-release-pins``) puts release 1.1's pins back in both grades. A build of it (``make signoff GRADES=900mhz`` from a
 clean checkout, the flow on 8 threads, without recording) was started to
-judge it at global route and in detailed routing; it had given no result
-when this was written.
+judge it at global route and in detailed routing. Its placement gave the
+trial's densest squares exactly, and it had not reached global route when
+this was written.

@@ -93,8 +93,9 @@ Until a release check passes, no signed-off layout carries the repairs.
   commit 71c9e1c on branch `fix-release-pins` puts them back after the
   stock pin placer, as the 1 GHz grade already did with the 900 MHz base's
   pins. A build of it was started to judge it at global route and in
-  detailed routing, and had given no result when this was written; it is
-  not in the main line until that build routes.
+  detailed routing; its placement repeated the trial's figures, and it had
+  not reached global route when this was written. It is not in the main
+  line until that build routes.
 - A start at commit ddb3abb, with the clock trunk's spacing raised to the
   kit's 0.072 um, was stopped in detailed routing as if that rule kept it
   from converging; routed further, it fell faster than the old rule's
