@@ -53,6 +53,14 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
+# The pins of release 1.1, rectangle for rectangle, put back after the stock
+# pin placer (flow/pin_restore.tcl, constraints/panaro_l1d_pins.tcl). Placed
+# from the repaired RTL, the stock placer moved 949 of the 967 signal pins,
+# drew the way select's merge levels to the band's north edge and crowded
+# the mouth of ways 10 and 11 until the detailed router could not finish
+# there (run band_crowding); with these pins the placement keeps them in the
+# band's middle, as release 1.1 did.
+export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_restore.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 

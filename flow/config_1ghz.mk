@@ -7,11 +7,8 @@ export SPEED_GRADE = 1ghz
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Placement
-# The pins of the 900 MHz base, rectangle for rectangle, put back after the
-# stock pin placer (flow/pin_restore.tcl), which placed 893 of the 967
-# signal pins elsewhere for the grade's netlist and failed the grade's
-# frozen check in run release_1_2.
-export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_restore.tcl
+# The grade takes the base's pins from constraints/panaro_l1d_pins.tcl, as
+# the 900 MHz base does (config.mk)
 export PORT_BUFFERS_AT_PINS = 1
 # SLVT spare cells, because the fill-order change adds its set compare on
 # the hold loop, whose slack at 1.0 ns is 111 ps less than at 900 MHz

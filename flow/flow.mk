@@ -48,7 +48,7 @@ SYNTH_SETTINGS = Synthesis|Timing corners
 FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
 FLOORPLAN_SETTINGS = Floorplan|Macro placement|Power grid
 PLACE_INPUTS = $(FLOW_DIR)/spare_islands.tcl $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/set_rc.tcl \
-  $(if $(GRADE_SUFFIX),$(FLOW_DIR)/pin_restore.tcl $(FLOW_PROJECT)/constraints/panaro_l1d_pins.tcl)
+  $(FLOW_DIR)/pin_restore.tcl $(FLOW_PROJECT)/constraints/panaro_l1d_pins.tcl
 PLACE_SETTINGS = Pins|Placement
 CTS_INPUTS = $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl $(FLOW_DIR)/scan_restitch.tcl \
   $(FLOW_PROJECT)/constraints/panaro_l1d_func.sdc $(FLOW_PROJECT)/constraints/panaro_l1d_flow.sdc
