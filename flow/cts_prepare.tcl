@@ -143,8 +143,10 @@ puts [format "Clock trunk: %d repeaters over %.0f um to the root" [expr {$segmen
 
 # Keep the trunk wide and spaced on M6 and M7
 # The width is three times the minimum, because the deck forbids an even
-# multiple of the minimum width on M6 and M7 (rules M6.W.3 and M7.W.3).
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
+# multiple of the minimum width on M6 and M7 (rules M6.W.3 and M7.W.3). The
+# kit's spacing table asks 0.072 um beside a wire wider than 0.033 um, so
+# the rule gives that and not a multiple of the 0.032 um minimum.
+create_ndr -name clock_trunk -spacing {M6:M7 0.072} -width {M6:M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
