@@ -508,7 +508,9 @@ accepts no request while ``clk`` logic is in reset or sweeping. Outside
 reset and sweep, at the rated clocks, a read or a write takes 4 cycles of
 ``reg_clk`` from the rise of ``reg_req`` to the rise of ``reg_ack``, at every
 phase of the two clocks. This holds when ``reg_req`` rises at least one cycle
-after ``reg_ack`` fell. A request raised in the first cycle in which
+after ``reg_ack`` fell and at least two cycles of ``reg_clk`` after the sweep
+ends; a request raised earlier waits for the end of the sweep to reach the
+``reg_clk`` side. A request raised in the first cycle in which
 ``reg_ack`` is 0 again takes 5 cycles.
 
 Registers

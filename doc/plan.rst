@@ -191,12 +191,13 @@ write-back addresses also go through the PN cache, as in its section 3.8
 
 Before an entry is reused, every DTLB entry that holds its pointer is shot
 down. Reusing a non-empty entry walks all 64 sets, invalidates the page's line
-in each, and writes back the dirty ones. The walk takes 64 cycles plus one tag
-write and four data reads for each line found. A count rises only when a way
-is allocated to a new line of its page, never on an upgrade, and falls when a
-line is replaced, snooped away or flushed. A walked entry starts again at
-zero. A count can never exceed 64,
-which an assertion checks. Clean lines are dropped without a message.
+in each, and writes back the dirty ones. The walk reads one set a cycle: 64
+cycles, plus at most 3 for each line found in E or S and 5 for each line in
+M; a line in M waits while the write-back buffer still sends the burst before
+it, so a page with a line in M in every set takes 700 cycles. A count rises
+only when a way is allocated to a new line of its page, never on an upgrade,
+and falls when a line is replaced, snooped away or flushed. A walked entry
+starts again at zero. A count can never exceed 64, which an assertion checks. Clean lines are dropped without a message.
 
 Floorplan
 ---------
