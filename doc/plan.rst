@@ -1040,11 +1040,12 @@ a counterexample, or a time-out after 900 s) and then ``PROVED`` or
     scripts/mutant_equiv/prove.sh dtlb_refill_match
     scripts/mutant_equiv/prove.sh dtlb_refill_match tests/cases/mutant_held_lookup_from_p1.patch
 
-A sign-off run of the bench, coverage and mutants on the RTL that raises no
-line request in a core reset passed all twelve runs, covered 99.8% of the
-lines and 99.5% of the branches, and caught 29 of the 30 mutants drawn over
-all modules and 18 of the 20 in control logic (17 before the cases of this
-section). Three survive, and each is proved equivalent:
+The sign-off run of release check ``release_1_1_1c`` on the repaired RTL
+passed all twelve runs, covered 99.8% of the lines and 99.3% of the
+branches, and caught 29 of the 30 mutants drawn over all modules (one set
+aside, a clock gate's test enable) and 18 of the 20 in control logic, with
+two more that the command proved equivalent. Three survive, and each is
+proved equivalent:
 
 ======  ============================================  ===================================================
 Mutant  Change                                        Outcome
@@ -1058,13 +1059,13 @@ Mutant  Change                                        Outcome
                                                       in all. It fails, as it must, when a held access
                                                       looks up the VPN at P1 instead of its own
                                                       (``tests/cases/mutant_held_lookup_from_p1.patch``).
-92      the DTLB's own shootdown guard of a refill    Proved equivalent (``shootdown_guard``): the array
+93      the DTLB's own shootdown guard of a refill    Proved equivalent (``shootdown_guard``): the array
         write stuck at 1                              control withholds the same write, because the VPN
                                                       of the outstanding ``tlb_miss`` equals the held
                                                       access's VPN whenever a refill is written. The
                                                       proof fails, as it must, with that second guard
                                                       removed (``tests/cases/mutant_refill_guard_removed.patch``).
-95      the L2 port's stale mark set in every cycle   Proved equivalent (``l2_stale_mark``). The wrapper
+96      the L2 port's stale mark set in every cycle   Proved equivalent (``l2_stale_mark``). The wrapper
         of a core reset, outstanding request or not   keeps the mutant's mark beside the real one and
                                                       proves that the fill buffer and ``l2_fill_ready``,
                                                       the only readers of the mark, take the same values

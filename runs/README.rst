@@ -108,6 +108,9 @@ band_crowding, 8b3b87d     detailed placement  not timed  not timed   not timed 
 band_crowding, pins        detailed placement  -29.6      not timed   not timed  not run    none   not measured
 band_crowding, 1.1 pins    detailed placement  -26.5      not timed   not timed  not run    none   not measured
 grade_1ghz_5 (1 GHz)       global route        -29.9      not timed   +15.0      0          none   7,075
+release_1_1_1c, 900 base   global route        +18.6      not timed   +15.0      0          none   not measured
+release_1_1_1c, 900 base   routed, extracted   -27.2      -487.9      -2.4       0          4      not measured
+release_1_1_1c, 900 base   routed, repaired    +4.5       0           +3.7       0          0      6,817
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -120,7 +123,7 @@ standard cells, taps and fill aside. The ``route_repair`` figures marked est. ar
 stage's own timing on extracted parasitics after its repair and before its
 ECO route, which was stopped.
 
-The ``release_1_1_1b``, ``band_crowding`` and ``grade_1ghz_5`` rows are timed by
+The ``release_1_1_1b``, ``band_crowding``, ``grade_1ghz_5`` and ``release_1_1_1c`` global-route rows are timed by
 ``scripts/placed_timing.tcl`` (the global-route rows on the router's
 parasitics with propagated clocks), and their hold figure is the flow's own
 after its repair at global route.
@@ -206,6 +209,10 @@ The records:
   the placement of release 1.1's RTL beside it, and release 1.1's pins, which bring the mouth to 63%
 - ``route_closure.rst``: the runs with the flow's constraints, the grid, the clock leaves and
   the scan restitch, and the detailed route that did not converge at a channel mouth
+- ``release_1_1_1c.rst``: the release check of the repaired RTL at commit ee04fe8, with release
+  1.1's pins and the trunk rule at 0.072 um: it routes and closes timing, and fails the sign-off
+  command's clock check on one register at a chain head, behind a gated tree whose buffers
+  stand 20 to 26 um from the gate; the chain-end change tried at the tree stage
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of

@@ -13,8 +13,8 @@ progress (level `panaro_l1d_1ghz`).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of the base revision of run `release_1_1b` (commit 8b3b87d),
-259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
+*Routed layout of the base revision of release check `release_1_1_1c`
+(commit ee04fe8, the repaired RTL, not signed off), 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
 and south edges, tag banks in a column and the page-number macro at the east
 end of the center band, registers green, other cells grey, spare islands
 purple, clock buffers and gates red with the tree above the leaves in
@@ -58,53 +58,60 @@ new monitor in every run fails when `l2_req` or `tlb_miss` rises from the
 edge after the reset is sampled to the end of the sweep.
 
 The repairs change the RTL after its freeze, so the 900 MHz revisions need
-a new layout, and none of this README's layout figures come from one yet.
-Until a release check passes, no signed-off layout carries the repairs.
+a new layout. Release check `release_1_1_1c` built it; the sign-off
+command fails it on one item, and the project's clock script on the same
+clock sink, so no signed-off layout carries the repairs yet
+([runs/release_1_1_1c.rst](runs/release_1_1_1c.rst)):
 
-- Release check `release_1_1_1b` (`make signoff GRADES=900mhz
-  SIGNOFF_ARGS=--record` at commit 6e870df from a clean checkout with an
-  empty `build/`, the flow on its pinned 8 threads) was stopped in its
-  detailed route with 1,532 markers after 13 iterations, its iterations
-  growing longer (39.1 minutes for the thirteenth), since it could not
-  pass. The markers gather in the band below the mouth of the north pin
-  channel between data ways 10 and 11, where the way select's cells that
-  combine both macro rows crowd 75% of an 8 um square after global route
-  (at most 70% at the other seven mouths), and the post-route stage routes
-  every net again from the guides in its first round and stops if that
-  route ends with markers. At global route its page walk also missed by
-  23.5 ps at SS, which the post-route stage did not reach
-  ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). An earlier start at
-  commit 0dc9797 on 12 threads (`release_1_1_1`) was stopped at global
-  route.
-- The cause is the pins. The flow places them from a first placement, and
-  for the repaired RTL it moved 949 of the 967 signal pins from where
-  release 1.1 had them; the way select's merge cells then went to the
-  band's north edge. Release 1.1's RTL, placed again by its own flow, reads
-  59% at that mouth with those cells in the band's middle, and the repaired
-  RTL placed with release 1.1's pins reads 63% at its densest mouth, with
-  them in the middle again. Five changes of the placement itself (spreading
-  the moved cells deeper, wider or evenly, capping their density, holding
-  only the response pins at the band's middle) left the mouth at 65 to 79%,
-  and the four that move the cells cost the way select 13 to 49 ps at
-  placement
-  ([runs/band_crowding.rst](runs/band_crowding.rst)).
-- A repair has no reason to move the block's pins, which the chip's
-  floorplan relies on, so both grades are to keep release 1.1's pins:
-  commit 71c9e1c on branch `fix-release-pins` puts them back after the
-  stock pin placer, as the 1 GHz grade already did with the 900 MHz base's
-  pins. A build of it was started to judge it at global route and in
-  detailed routing; its placement repeated the trial's figures, and it had
-  not reached global route when this was written. It is not in the main
-  line until that build routes.
-- A start at commit ddb3abb, with the clock trunk's spacing raised to the
-  kit's 0.072 um, was stopped in detailed routing as if that rule kept it
-  from converging; routed further, it fell faster than the old rule's
-  route, and its markers stood at the same mouth
-  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)). Commit e77fbdd had
-  restored the rule of every signed-off layout, and the main line keeps it.
-- The fill-order ECO script, `flow/eco_apply.tcl`, is applied to the new
-  base unchanged. The commits after 6e870df change documents and run
-  records.
+- The run: `make signoff GRADES=900mhz SIGNOFF_ARGS=--record` at commit
+  ee04fe8 from a clean checkout with an empty `build/`, the flow on its
+  pinned 8 threads. Against the stopped check `release_1_1_1b` (commit
+  6e870df), ee04fe8 keeps release 1.1's pins in both grades (the stock pin
+  placer had moved 949 of the 967 signal pins for the repaired RTL and
+  crowded the mouth of the north pin channel between data ways 10 and 11
+  until the detailed route could not finish;
+  [runs/band_crowding.rst](runs/band_crowding.rst)), and spaces the clock
+  trunk 0.072 um apart on M6 and M7, as the kit's spacing table asks
+  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)).
+- The layout was built as release 1.1's was: global route with no
+  overflow and every path group positive (the page walk at +18.6 ps, where
+  `release_1_1_1b` missed by 23.5 ps), a detailed route that converged in
+  55 minutes, and a post-route stage that ended after two rounds with no
+  marker.
+- Base, `signoff/panaro_l1d.toml`: SIGNOFF FAIL, on `clocks` alone. Every
+  other group passes: setup +4.5 ps at SS (func), hold +3.7 ps at FF, IR
+  drop 1.14% on VDD and 0.96% on VSS, 108.19 mW at TT, 43,904 cells and
+  6,817.1 um2, no routing or deck violation, the bench's twelve runs, 99.8%
+  of lines and 99.3% of branches, 29 of 30 mutants caught, `equiv` on every
+  output and register.
+- The failing item: sign-off holds the registers on port paths within 5%
+  of the period (55.6 ps) of their mean clock arrival, at every corner.
+  One of 887 is over, at SS (86.0 ps after the mean) and TT (65.5 ps):
+  `u_plru.g_set[20].g_node[12]`, the first flip-flop of scan chain 14,
+  which `scan_in[14]` feeds. The restitch after the clock tree starts each
+  chain on its latest clock leaf, and here that leaf is behind the clock
+  gate of pseudo-LRU set 20, whose two stages gained 32.6 and 25.0 ps once
+  routed while the rest of the tree got about 28 ps faster. The tree
+  builder had put that gated tree's buffers 20 to 26 um west of the gate
+  and of five of its registers, so its wires run there and back.
+- The project's clock script fails on the same sink: insertion 369.3 ps at
+  SS against 350 ps, skew 119.8 ps at SS and 82.0 ps at FF against 80 ps.
+  The four-state checks of the RTL and the final netlist, the scan shift,
+  the hold loop and the floorplan check left no failure mark.
+- The mend, on branch `fix-chain-ends` (commit 396f4c7), takes each chain's
+  first and last flip-flop from a leaf nearest the clock's mean late
+  arrival, both ends being on port paths. Tried at the tree stage on the
+  placement of `release_1_1_1c`, it put the ends of all 16 chains within
+  3 ps of the mean at SS. It is not in the main line until a build of it
+  routes.
+- The ECO revision was being built on this base (the ECO script's route,
+  then its sign-off) when this was written; it keeps the base's clock tree,
+  so it cannot pass the clock checks either.
+- Earlier starts on the repaired RTL: `release_1_1_1` (commit 0dc9797, 12
+  threads) was stopped at global route, and `release_1_1_1b` (commit
+  6e870df) in detailed routing, at 1,532 markers after 13 iterations.
+- The commits after ee04fe8 change documents, run records and the layout
+  picture, and branch `fix-chain-ends` the scan restitch.
 
 Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst))
 and stays the current release, for the RTL before the repairs. Its figures come from run `release_1_1b`:
@@ -184,8 +191,8 @@ Open for the 900 MHz grade:
   nominal.
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36 ps too well in both
-  `release_1_1b` and `release_1_2`); the later rounds, which route only their
-  nets, came within 1.4 ps.
+  `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`); the later
+  rounds, which route only their nets, came within 1.4 ps.
 
 ## The 1 GHz grade
 
@@ -287,19 +294,12 @@ are recorded; those of the earlier runs stay in `runs/`.
 Still open for release 1.2:
 
 - The spacing violation beside the clock trunk. The trunk's wiring rule
-  gives three times the width and twice the spacing on M6 and M7 (0.096 and
-  0.064 um), while the kit's LEF asks 0.072 um beside a wire that wide; the
-  router kept the rule's 0.064 um, the violation's gap. A rule with
-  0.072 um of spacing was first stopped in detailed routing as if it did
-  not converge. Routed further, its route fell faster than the old rule's
-  at every iteration (601 markers after 11 iterations), and the markers of
-  both stood in one crowded spot
-  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)), so the rule is not
-  what slows the route. Trial `grade_1ghz_5` (commit b657bbb, the repaired
-  RTL with that rule) reached global route with no overflow, and its
-  detailed route was running when this was written
-  ([runs/grade_1ghz_5.rst](runs/grade_1ghz_5.rst)). The rule is not in
-  the main line yet.
+  gave three times the width and twice the spacing on M6 and M7 (0.096 and
+  0.064 um), while the kit's LEF asks 0.072 um beside a wire that wide.
+  Commit ee04fe8 gives the rule 0.072 um in both grades; the 900 MHz
+  release check `release_1_1_1c` routed with it to no marker, and a grade
+  layout with it has not been routed yet
+  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)).
 - The repaired RTL's page walk misses the grade's clock at global route by
   29.9 ps, from the engine's set register to `u_pn_cache.line_index_q[1]`,
   by the RTL through the pseudo-LRU's choice of the victim; every other
@@ -307,8 +307,10 @@ Still open for release 1.2:
   post-route repair has not been tried on it, and a change that takes the
   victim choice off the path would change the RTL.
 - The crowded band below the channel mouth of ways 10 and 11, which the
-  grade's placement shares with the 900 MHz grade's (76% of an 8 um square
+  grade's placement shared with the 900 MHz grade's (76% of an 8 um square
   after global route; [runs/band_crowding.rst](runs/band_crowding.rst)).
+  Both grades now keep release 1.1's pins, which brought the 900 MHz
+  placement to 63% there; the grade has not been placed with them since.
 - Then a release check of all four configurations, on the repaired RTL, as
   one `make signoff` from a clean checkout, with the grade's base and ECO
   signed off and every check passing, `make handoff` of all four, and
@@ -432,7 +434,7 @@ sources, and rumur for the protocol models.
 | `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
 | `make clock-shift` | each clock sink's arrival at SS at the tree stage against the routed layout's, per branch below the root, with the stages that gained most (`make clock-shift-bad` shows it refusing a file that has lost a sink) |
 | `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
-| `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the file that the 1 GHz grade's floorplan places them from (`constraints/panaro_l1d_pins.tcl`) |
+| `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the pin file that both grades put back after the stock pin placer (`constraints/panaro_l1d_pins.tcl`, release 1.1's pins; on the current base it rewrites the file unchanged) |
 | `make grade-power` | power, leakage and SLVT share of both grades from their sign-off reports, per copy and for 96 copies (`runs/grade_power.txt`; `make grade-power-bad` shows it refusing a report without its leakage) |
 | `make signoff` | both grades to GDS side by side (8 and 7 threads), then `signoff` on all four configurations and the project's own checks |
 | `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
