@@ -144,8 +144,20 @@ check), the chain wiring grows from 37,262 to 38,152 um, and the tree
 stage's hold repair inserted 3,458 buffers (3,445 in this check).
 
 That mends the sign-off item. It does not move the tree of set 20, so the
-clock script's insertion and skew would still fail; the next build needs
-the gate's tree placed at its registers as well.
+clock script's insertion and skew would still fail.
+
+Set 20's fifteen registers stand in two groups, ten at x 127 to 141 um and
+five at x 164 to 171 um. ``flow/cts_prepare.tcl`` moves each gate to the
+mean of its registers, here (145.7, 170.7) um, among the other gates of
+its driver, and the tree builder puts the gate's tree at that center; the
+legalization after the tree then moved the gate 16 um east, the only one
+of the 136 gates that ends more than 6 um from its tree's first buffer. A
+second change, legalizing the gates in ``flow/cts_prepare.tcl`` before the
+tree is built, was tried on the same placement (8 threads): the gate went
+to the same spot, (161.8, 169.3) um, and the tree builder still put the
+tree at the registers' center, so the tree stage's arrival at
+``g_node[12]`` moved only from 340.4 to 335.9 ps at SS. It was not kept. The gate needs a legal
+spot near its tree, or its tree a start at the gate.
 
 ECO revision
 ------------

@@ -103,7 +103,11 @@ clock sink, so no signed-off layout carries the repairs yet
   arrival, both ends being on port paths. Tried at the tree stage on the
   placement of `release_1_1_1c`, it put the ends of all 16 chains within
   3 ps of the mean at SS. It is not in the main line until a build of it
-  routes.
+  routes. It does not move set 20's tree, so the clock script still needs
+  a mend: the gate stands apart from its tree because its registers form
+  two groups about 35 um apart and the legalizer found no room for the gate at
+  their center, and legalizing the gates before the tree is built, tried
+  once, left the gate and its tree where they were.
 - The ECO revision was being built on this base (the ECO script's route,
   then its sign-off) when this was written; it keeps the base's clock tree,
   so it cannot pass the clock checks either.
