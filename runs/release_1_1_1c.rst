@@ -146,18 +146,21 @@ stage's hold repair inserted 3,458 buffers (3,445 in this check).
 That mends the sign-off item. It does not move the tree of set 20, so the
 clock script's insertion and skew would still fail.
 
-Set 20's fifteen registers stand in two groups, ten at x 127 to 141 um and
-five at x 164 to 171 um. ``flow/cts_prepare.tcl`` moves each gate to the
-mean of its registers, here (145.7, 170.7) um, among the other gates of
-its driver, and the tree builder puts the gate's tree at that center; the
-legalization after the tree then moved the gate 16 um east, the only one
-of the 136 gates that ends more than 6 um from its tree's first buffer. A
+Set 20's fifteen registers stand in two pin channels on either side of
+data way 12's macro (x 143.8 to 160.5 um, from y 146.3 um up): ten at x 127
+to 141 um, between ways 11 and 12, and five at x 164 to 171 um, between
+ways 12 and 13. ``flow/cts_prepare.tcl`` moves each gate to the mean of its
+registers, here (145.7, 170.7) um, which lies on the macro, and the tree
+builder puts the gate's tree at that center, legalized into the west
+channel; the legalization after the tree moved the gate into the east
+channel instead, 16 um east. It is the only one of the 136 gates that ends
+more than 6 um from its tree's first buffer. A
 second change, legalizing the gates in ``flow/cts_prepare.tcl`` before the
 tree is built, was tried on the same placement (8 threads): the gate went
 to the same spot, (161.8, 169.3) um, and the tree builder still put the
 tree at the registers' center, so the tree stage's arrival at
-``g_node[12]`` moved only from 340.4 to 335.9 ps at SS. It was not kept. The gate needs a legal
-spot near its tree, or its tree a start at the gate.
+``g_node[12]`` moved only from 340.4 to 335.9 ps at SS. It was not kept. A gate whose registers straddle a macro needs its tree and
+itself on one side of it, or one gate for each side.
 
 ECO revision
 ------------

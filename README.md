@@ -91,9 +91,9 @@ clock sink, so no signed-off layout carries the repairs yet
   which `scan_in[14]` feeds. The restitch after the clock tree starts each
   chain on its latest clock leaf, and here that leaf is behind the clock
   gate of pseudo-LRU set 20, whose two stages gained 32.6 and 25.0 ps once
-  routed while the rest of the tree got about 28 ps faster. The tree
-  builder had put that gated tree's buffers 20 to 26 um west of the gate
-  and of five of its registers, so its wires run there and back.
+  routed while the rest of the tree got about 28 ps faster. That gated
+  tree's buffers stand 20 to 26 um west of the gate and of five of its
+  registers, so its wires run there and back.
 - The project's clock script fails on the same sink: insertion 369.3 ps at
   SS against 350 ps, skew 119.8 ps at SS and 82.0 ps at FF against 80 ps.
   The four-state checks of the RTL and the final netlist, the scan shift,
@@ -104,10 +104,11 @@ clock sink, so no signed-off layout carries the repairs yet
   placement of `release_1_1_1c`, it put the ends of all 16 chains within
   3 ps of the mean at SS. It is not in the main line until a build of it
   routes. It does not move set 20's tree, so the clock script still needs
-  a mend: the gate stands apart from its tree because its registers form
-  two groups about 35 um apart and the legalizer found no room for the gate at
-  their center, and legalizing the gates before the tree is built, tried
-  once, left the gate and its tree where they were.
+  a mend: set 20's registers stand in the two pin channels on either side
+  of data way 12's macro, their center lies on the macro, and the
+  legalizer put the gate in one channel and its tree in the other;
+  legalizing the gates before the tree is built, tried once, left both
+  where they were.
 - The ECO revision was being built on this base (the ECO script's route,
   then its sign-off) when this was written; it keeps the base's clock tree,
   so it cannot pass the clock checks either.
