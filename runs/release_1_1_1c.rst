@@ -167,6 +167,16 @@ ECO revision
 
 The ECO script was applied to this base's routed database: it took 21
 spare cells and took the wires off 44 nets, as in release 1.1, and its
-route was running when this was written, followed by the ECO revision's
-sign-off. The revision keeps the base's clock tree, so it cannot pass the
-clock checks either.
+route, on 3 threads, reached no marker after 61 minutes (276 markers after
+the first iteration).
+
+Sign-off (``signoff/panaro_l1d_eco.toml``): SIGNOFF FAIL, with ``clocks``
+the only failing group, on the same register (85.98 ps after the mean at
+SS, 65.41 ps at TT), since the revision keeps the base's clock tree.
+``frozen`` read 0 changes in ports, pins, pin order, outline, clock tree,
+base layers and V7 to M9; ``goals`` 0 cells added and 0 moved; ``equiv``
+proved 440 of 440 outputs and 8,152 of 8,152 register next states. Setup
++4.4 ps at SS, hold +3.8 ps at FF, IR 1.14%, power 108.09 mW, wire length
+792,102 um. The revision's project checks (the netlist's four-state check,
+scan shift, clock script, hold loop with the fill hold's paths) were still
+running when this was written.

@@ -109,9 +109,13 @@ clock sink, so no signed-off layout carries the repairs yet
   legalizer put the gate in one channel and its tree in the other;
   legalizing the gates before the tree is built, tried once, left both
   where they were.
-- The ECO revision was being built on this base (the ECO script's route,
-  then its sign-off) when this was written; it keeps the base's clock tree,
-  so it cannot pass the clock checks either.
+- ECO revision, `signoff/panaro_l1d_eco.toml`: SIGNOFF FAIL on the same
+  `clocks` item (the base's clock tree, unchanged). Every other group
+  passes: `frozen` with 0 changes of ports, pins, clock tree and base
+  layers, `goals` with 0 cells added or moved, `equiv`, setup +4.4 ps at SS
+  and hold +3.8 ps at FF, 108.09 mW. Its ECO route took 21 spares and 44
+  nets to no marker. Its project checks had not ended when this was
+  written, and `make handoff` was not run.
 - Earlier starts on the repaired RTL: `release_1_1_1` (commit 0dc9797, 12
   threads) was stopped at global route, and `release_1_1_1b` (commit
   6e870df) in detailed routing, at 1,532 markers after 13 iterations.
