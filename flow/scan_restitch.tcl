@@ -81,6 +81,23 @@ dict for {register inst} $flops {
   if {![dict exists $arrival $inst]} { error "$register has no clock arrival" }
 }
 
+# Read the late clock arrival too, the maximum over the corners (at SS)
+# A chain's first flip-flop takes scan_in and its last drives scan_out, so
+# both are registers on port paths, which sign-off holds at every corner to
+# within 5% of the period of the mean arrival of such registers. The chain's
+# ends are therefore taken from the leaves nearest the mean late arrival,
+# where the absolute spread is widest, and not from its latest and earliest
+# leaves.
+set late_arrival {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict set late_arrival $inst [get_property $pin arrival_max_rise]
+}
+dict for {register inst} $flops {
+  if {![dict exists $late_arrival $inst]} { error "$register has no late clock arrival" }
+}
+
 # Trace the chains as stitched at placement, for the comparison below
 proc scan_source {net} {
   set buffers {}
@@ -121,22 +138,42 @@ dict for {register inst} $flops {
   dict lappend leaf_members $leaf $unit
 }
 
-# Find the center and the mean early arrival of each leaf
+# Find the center, the mean early arrival and the mean late arrival of each
+# leaf
 set leaf_center {}
 set leaf_arrival {}
+set leaf_late {}
 dict for {leaf members} $leaf_members {
   set sum_x 0.0
   set sum_y 0.0
   set sum_time 0.0
+  set sum_late 0.0
   foreach unit $members {
     lassign $unit x y group
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     set sum_time [expr {$sum_time + [dict get $arrival [lindex $group 0]]}]
+    set sum_late [expr {$sum_late + [dict get $late_arrival [lindex $group 0]]}]
   }
   set count [llength $members]
   dict set leaf_center $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   dict set leaf_arrival $leaf [expr {$sum_time / $count}]
+  dict set leaf_late $leaf [expr {$sum_late / $count}]
+}
+
+# The mean late arrival of each clock's flip-flops
+set clock_late {}
+dict for {clock clock_units} $units {
+  set sum 0.0
+  set count 0
+  foreach unit $clock_units {
+    foreach inst [lindex $unit 2] {
+      set sum [expr {$sum + [dict get $late_arrival $inst]}]
+      incr count
+    }
+  }
+  if {$count == 0} { error "no scan flip-flops on $clock" }
+  dict set clock_late $clock [expr {$sum / $count}]
 }
 puts [format "Scan restitch: %d flip-flops on %d clock leaves, %d synchronizers kept in order" \
   [dict size $flops] [dict size $leaf_members] [dict size $second_stages]]
@@ -192,14 +229,42 @@ proc scan_nearest {items here_x here_y} {
   return $best
 }
 
-# Order one chain: leaves from the latest arrival to the earliest, and the
-# units of a leaf by nearest neighbor from where the chain stands
-proc scan_order {units arrivals} {
+# Return the index of the unit whose leaf's late arrival is nearest a time
+proc scan_nearest_time {units lates time} {
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach unit $units {
+    set distance [expr {abs([dict get $lates [lindex $unit 3]] - $time)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Order one chain: first and last a unit on a leaf nearest the clock's mean
+# late arrival, since both ends are on port paths; between them the leaves
+# from the latest early arrival to the earliest, and the units of a leaf by
+# nearest neighbor from where the chain stands. Only the step from the first
+# unit and the step to the last may go to a later clock.
+proc scan_order {units arrivals lates mean} {
+  set head_index [scan_nearest_time $units $lates $mean]
+  set head [lindex $units $head_index]
+  set units [lreplace $units $head_index $head_index]
+  set tail {}
+  if {[llength $units]} {
+    set tail_index [scan_nearest_time $units $lates $mean]
+    set tail [lindex $units $tail_index]
+    set units [lreplace $units $tail_index $tail_index]
+  }
   set by_leaf {}
   foreach unit $units { dict lappend by_leaf [lindex $unit 3] $unit }
   set keyed [lmap leaf [dict keys $by_leaf] { list $leaf [dict get $arrivals $leaf] }]
-  set ordered {}
-  lassign [lindex $units 0] here_x here_y
+  set ordered [lindex $head 2]
+  lassign $head here_x here_y
   foreach item [lsort -real -decreasing -index 1 $keyed] {
     set left [dict get $by_leaf [lindex $item 0]]
     while {[llength $left]} {
@@ -210,16 +275,17 @@ proc scan_order {units arrivals} {
       lappend ordered {*}[lindex $unit 2]
     }
   }
+  if {[llength $tail]} { lappend ordered {*}[lindex $tail 2] }
   return $ordered
 }
 
 set chains {}
 set chain 0
 foreach region [scan_bisect [dict get $units clk] [expr {$chain_count - 1}] $leaf_center] {
-  dict set chains $chain [scan_order $region $leaf_arrival]
+  dict set chains $chain [scan_order $region $leaf_arrival $leaf_late [dict get $clock_late clk]]
   incr chain
 }
-dict set chains $register_chain [scan_order [dict get $units reg_clk] $leaf_arrival]
+dict set chains $register_chain [scan_order [dict get $units reg_clk] $leaf_arrival $leaf_late [dict get $clock_late reg_clk]]
 
 # Check the lengths before anything is changed
 set lengths [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
@@ -314,8 +380,11 @@ dict for {chain members} [lsort -integer -stride 2 $chains] {
   set tail [dict get $tails $chain]
   $tail disconnect
   $tail connect $previous
-  puts [format "Scan chain %2d: %5d flip-flops, arrival %5.1f to %5.1f ps, ends on %s" $chain [llength $members] \
-    [dict get $arrival [lindex $members 0]] [dict get $arrival [lindex $members end]] [[lindex $members end] getName]]
+  puts [format "Scan chain %2d: %5d flip-flops, arrival %5.1f to %5.1f ps, late arrival of its ends %5.1f and %5.1f ps (mean %5.1f), ends on %s" \
+    $chain [llength $members] \
+    [dict get $arrival [lindex $members 0]] [dict get $arrival [lindex $members end]] \
+    [dict get $late_arrival [lindex $members 0]] [dict get $late_arrival [lindex $members end]] \
+    [dict get $clock_late [expr {$chain == $register_chain ? "reg_clk" : "clk"}]] [[lindex $members end] getName]]
 }
 close $report
 
