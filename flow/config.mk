@@ -121,6 +121,9 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_DRIVER_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_GATES_PER_DRIVER = 14
 export CLOCK_LARGE_GATE_SINKS = 100
+# A clock gate farther than this (um) from every load of its output is set
+# beside the nearest one once the tree is built (flow/cts_finish.tcl)
+export CLOCK_GATE_REACH = 10
 export CLOCK_LARGE_GATES_PER_TAP = 16
 # Each tap stands this far (um) beyond the edge of its channel's mouth toward
 # the root, and the large gates take slots in rows of this many columns at this

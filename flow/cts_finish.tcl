@@ -47,6 +47,77 @@ foreach quadrant {south_west north_west south_east north_east} {
   puts "Clock tree: clk_registers_buf_$quadrant taken out, [llength $loads] loads moved onto [$tap_net getName]"
 }
 
+# Stand each clock gate beside its tree
+# The tree builder builds a gate's tree at the middle of its registers, where
+# cts_prepare.tcl moved the gate, and the legalizer then moves both. Where the
+# registers stand on both sides of a macro, that middle lies on the macro: in
+# release check release_1_1_1c, pseudo-LRU set 20's tree went into the pin
+# channel west of data way 12 and its gate into the one east of it, 22.8 um
+# from the tree's first buffer, with the gate's driver on the west side. Its
+# clock crossed the macro twice before the tree, routed 57.6 ps later than on
+# placement parasitics, and its latest register was 86 ps after the mean at
+# SS. Every other gate stood within 6 um of its first load. A gate farther
+# than CLOCK_GATE_REACH (um) from every load of its output is set just beside
+# the nearest one, in the same row, held there while the cells around it are
+# legalized, and then released.
+set gate_reach [expr {round($::env(CLOCK_GATE_REACH) * [$block getDbUnitsPerMicron])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc box_is_free {block box skip} {
+  foreach inst [$block getInsts] {
+    if {$inst eq $skip} continue
+    set status [$inst getPlacementStatus]
+    if {![[$inst getMaster] isBlock] && $status ni {FIRM LOCKED COVER}} continue
+    set other [$inst getBBox]
+    if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [$iterm getInst]
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "" || $nearest_distance <= $gate_reach} continue
+  set load_box [$nearest getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [expr {[$load_box yMax] - [$load_box yMin]}]
+  set placed 0
+  foreach x [list [expr {[$load_box xMin] - $width - 2 * $site_width}] [expr {[$load_box xMax] + 2 * $site_width}]] {
+    set box [odb::Rect]
+    $box init [expr {$x - $site_width}] [$load_box yMin] [expr {$x + $width + $site_width}] [expr {[$load_box yMin] + $height}]
+    if {![box_is_free $block $box $inst]} continue
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation $x [$load_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+    set placed 1
+    break
+  }
+  if {!$placed} { error "[$inst getName]: no free place beside [$nearest getName]" }
+  puts [format "Clock tree: %s moved %.1f um, beside %s" [$inst getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}] [$nearest getName]]
+}
+if {[llength $held_gates] > 0} {
+  detailed_placement
+  foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "Clock tree: [llength $held_gates] clock gates moved beside their trees"
+
 # Find the leaf buffers of the ungated register tree
 set leaves {}
 foreach net [$block getNets] {
