@@ -106,7 +106,8 @@ enable of every clock gate, so gated registers shift too. Hold ``scan_en`` at
 
 The chains are stitched again after the clock tree, in the order of the
 clock arrival: each of chains 0 to 14 takes 537 or 538 flip-flops of one
-region and runs from its latest leaf to its earliest, and chain 15 holds the
+region, starts and ends on the leaves nearest the mean clock arrival and
+runs from its latest leaf to its earliest in between, and chain 15 holds the
 49 ``reg_clk`` flip-flops. The order therefore changes with each layout, and
 the netlist of each revision gives it. The ECO revision adds its one new
 flip-flop to one of chains 0 to 14, so that chain is one longer there. Each

@@ -415,6 +415,15 @@ of the tree at global route (346.2 ps at SS, 332.3 ps with the rule). The tree b
 makes the register trees below the taps and the trees behind the small gates
 and on ``reg_clk``.
 
+A small gate stands at the middle of its registers when the tree builder
+runs, and the tree builder builds the gate's tree there. Where the registers
+stand in the pin channels on both sides of a macro, that middle lies on the
+macro, and the legalizer can put the gate and its tree into opposite
+channels: the gate's clock then crosses the macro twice before the tree.
+``flow/cts_finish.tcl`` therefore sets a gate that stands more than 10 um
+from every load of its output beside the nearest load, holds it there while
+the cells around it are legalized, and releases it.
+
 ==========================  =======  ===============  =================
 Level                       Cell     Delay at SS      Arrival at SS
 ==========================  =======  ===============  =================
@@ -877,8 +886,8 @@ never ends on a first stage.
 =========  ===========  ===========  =========================================
 Chains     Clock        Length       Order
 =========  ===========  ===========  =========================================
-0 to 14    ``clk``      537 or 538   one region each, latest leaf first
-15         ``reg_clk``  51           the register port, latest leaf first
+0 to 14    ``clk``      537 or 538   one region each, ends at the mean
+15         ``reg_clk``  51           the register port, ends at the mean
 =========  ===========  ===========  =========================================
 
 The chains are stitched twice. At placement they follow a serpentine by
@@ -893,9 +902,12 @@ arrival at FF to the earliest, so that a chain crosses between leaves only
 toward an earlier clock. No lockup latch is needed. The input and output
 buffers of the ``scan_in`` and ``scan_out`` ports stay in place.
 
-The head of each chain is its latest leaf, while ``scan_in`` arrives at the
-mean clock arrival, so the hold repair delays the 16 scan inputs at the
-chain heads by up to about 70 ps. The restitched chains are traced and
+The first and the last flip-flop of a chain are on port paths, which the
+sign-off holds to within 5% of the period of the mean clock arrival of such
+registers at every corner. Each chain therefore starts and ends on the leaves
+nearest its clock's mean late arrival at SS, and runs from its latest leaf to
+its earliest in between. The two crossings at the ends go toward a later
+clock, and the hold repair delays them. The restitched chains are traced and
 shifted through every chain of the netlist by the project's scan shift
 simulation.
 
