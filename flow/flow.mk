@@ -79,7 +79,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: signoff-level grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
+.PHONY: signoff-level signoff-base-steps signoff-eco-steps grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
   check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop hold-loop-bad \
   placed-timing layout-image flow-checks-bad
 
@@ -311,9 +311,20 @@ signoff-level-%:
 	$(PROJECT_MAKE) SPEED_GRADE=$* signoff-level
 
 # Sign-off of one grade's two revisions on its finished base
+# The base's sign-off and checks and the ECO revision's route, sign-off and
+# checks need only the finished base, so the two run side by side: the ECO
+# route (ECO_THREADS) beside the base's sign-off (FLOW_THREADS) keeps within
+# the machine, and the ECO revision's sign-off starts when the base's has
+# ended. Each step leaves a file in SIGNOFF_FAILED when it fails.
 signoff-level: $(if $(GRADE_SUFFIX),grade-design)
 	@rm -rf $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_FAILED)
 	@test -s $(FLOW_RESULTS)/6_final.gds || { touch $(SIGNOFF_FAILED)/finish; echo "$(LEVEL): no finished layout"; exit 1; }
+	@rm -f $(SIGNOFF_OUT)/report.json
+	-$(PROJECT_MAKE) --output-sync=line -j 2 signoff-base-steps signoff-eco-steps
+	@failed="$$(ls $(SIGNOFF_FAILED))"; if [ -n "$$failed" ]; then echo "$(LEVEL): sign-off steps failed:" $$failed; exit 1; fi
+	@echo "$(LEVEL): every sign-off step passed"
+
+signoff-base-steps:
 	-cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff
 	-$(PROJECT_MAKE) xcheck || touch $(SIGNOFF_FAILED)/xcheck
 	-$(PROJECT_MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || touch $(SIGNOFF_FAILED)/xcheck-netlist
@@ -321,15 +332,16 @@ signoff-level: $(if $(GRADE_SUFFIX),grade-design)
 	-$(PROJECT_MAKE) check-clock || touch $(SIGNOFF_FAILED)/check-clock
 	-$(PROJECT_MAKE) hold-loop-routed || touch $(SIGNOFF_FAILED)/hold-loop-routed
 	-$(PROJECT_MAKE) check-floorplan-routed || touch $(SIGNOFF_FAILED)/check-floorplan-routed
+
+signoff-eco-steps:
 	-$(PROJECT_MAKE) eco-finish || touch $(SIGNOFF_FAILED)/eco-finish
 	-$(PROJECT_MAKE) eco-synth || touch $(SIGNOFF_FAILED)/eco-synth
+	@while [ ! -f $(SIGNOFF_OUT)/report.json ] && [ ! -f $(SIGNOFF_FAILED)/signoff ]; do sleep 30; done
 	-cd $(FLOW_PROJECT) && signoff run signoff/$(LEVEL)_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)_eco $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)/signoff-eco
-	-$(PROJECT_MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || touch $(SIGNOFF_FAILED)/xcheck-netlist-eco
+	-$(PROJECT_MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v XCHECK_WORK_NAME=xcheck_netlist_eco || touch $(SIGNOFF_FAILED)/xcheck-netlist-eco
 	-$(PROJECT_MAKE) eco-scan-shift || touch $(SIGNOFF_FAILED)/scan-shift-eco
 	-$(PROJECT_MAKE) check-clock FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || touch $(SIGNOFF_FAILED)/check-clock-eco
 	-$(PROJECT_MAKE) eco-hold-loop || touch $(SIGNOFF_FAILED)/hold-loop-eco
-	@failed="$$(ls $(SIGNOFF_FAILED))"; if [ -n "$$failed" ]; then echo "$(LEVEL): sign-off steps failed:" $$failed; exit 1; fi
-	@echo "$(LEVEL): every sign-off step passed"
 
 # Bump feed points for the drop analysis, from the power grid of the fixed
 # outline. The file is committed, so rerun this after a change to the outline

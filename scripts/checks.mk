@@ -13,8 +13,9 @@ XCHECK_NETLIST ?= $(firstword $(wildcard $(CHECKS_ROOT)/$(CHECKS_RESULTS)/6_fina
 xcheck:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xcheck/xcheck.py --rtl --work $(CHECKS_WORK)/xcheck_rtl
 
+XCHECK_WORK_NAME ?= xcheck_netlist
 xcheck-netlist:
-	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECKS_WORK)/xcheck_netlist
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECKS_WORK)/$(XCHECK_WORK_NAME)
 
 # Show the check failing on RTL whose snoop response valid has lost its reset
 xcheck-bad:
