@@ -103,15 +103,39 @@ set worst_end [get_property $worst_path endpoint]
 report_checks -from $worst_start -to $worst_end -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
 puts [format "hold_loop_slack_ps %.1f (%s to %s)" $worst_slack [get_full_name $worst_start] [get_full_name $worst_end]]
 if {$revision eq "eco"} {
-  set paths [find_timing_paths -from [dict get $groups fill_hold] -through $fill_nets -to $sram_inputs -path_delay max -group_path_count 1 -corner slow]
-  if {[llength $paths] == 0} { error "no timing path through the fill hold to the SRAM pins" }
-  set path [lindex $paths 0]
-  set fill_slack [get_property $path slack]
+  # OpenSTA crashes on -through here (with the nets, in the search; with
+  # their driver pins, when the path is expanded), so the worst paths from
+  # the fill hold's registers to the SRAM pins are searched without it, in
+  # order of slack, and the first that passes a driver of the two fill hold
+  # nets is the worst through the fill hold.
+  set fill_pins {}
+  foreach pin [get_pins -of_objects $fill_nets -filter "direction == output"] {
+    dict set fill_pins [get_full_name $pin] 1
+  }
+  if {[dict size $fill_pins] != 2} { error "expected one driver on each fill hold net, found [dict size $fill_pins]" }
+  set fill_path ""
+  set searched 0
+  foreach path [find_timing_paths -from [dict get $groups fill_hold] -to $sram_inputs -path_delay max \
+                  -group_path_count 500 -endpoint_path_count 20 -corner slow -sort_by_slack] {
+    incr searched
+    foreach point [get_property $path points] {
+      if {[dict exists $fill_pins [get_full_name [get_property $point pin]]]} {
+        set fill_path $path
+        break
+      }
+    }
+    if {$fill_path ne ""} break
+  }
+  if {$fill_path eq ""} { error "none of the $searched worst paths from the fill hold's registers to the SRAM pins passes the fill hold" }
+  set fill_slack [get_property $fill_path slack]
   if {![string is double -strict $fill_slack]} { error "unreadable fill hold slack '$fill_slack'" }
-  report_checks -from [get_property $path startpoint] -through $fill_nets -to [get_property $path endpoint] \
-    -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
-  puts [format "hold_loop_fill_hold_slack_ps %.1f (%s to %s)" $fill_slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set fill_start [get_property $fill_path startpoint]
+  set fill_end [get_property $fill_path endpoint]
+  foreach point [get_property $fill_path points] {
+    puts [format "  %8.1f ps  %s" [get_property $point arrival] [get_full_name [get_property $point pin]]]
+  }
+  puts [format "hold_loop_fill_hold_slack_ps %.1f (%s to %s, path %d of those from the fill hold's registers in order of slack)" $fill_slack \
+    [get_full_name $fill_start] [get_full_name $fill_end] $searched]
 }
 
 # Keep room in the base for the ECO's set compare, and positive slack in the ECO
