@@ -18,6 +18,10 @@ Document                                        Contents
                                                 tests that cover them
 `Integration notes <integration.html>`_         pins, clocks, resets, scan, power and the views
                                                 handed to chip integration
+`Release 1.1.1 <release_1.1.1.html>`_           the repaired RTL's release: its commit, both
+                                                revisions' verdicts and figures, and what stays
+                                                open
+`Release 1.1 <release_1.1.html>`_               the release of the RTL before the repairs
 `Release 1.0 <release_1.0.html>`_               the release's commit, both revisions' verdicts
                                                 and figures, and what stays open
 ==============================================  ==================================================

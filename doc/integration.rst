@@ -41,16 +41,15 @@ spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that
-talk to the block to that insertion. On the layout of run ``release_1_1b``,
-from which release 1.1 was signed off, the block's clock script reads
-315.6 ps of insertion at SS and 235.0 ps at FF over all sinks, with 58.9 ps
-of skew at SS and 50.6 ps at FF (estimates that rest on the SRAMs' typical
-views). The ECO revision shares the tree; its new flip-flop is a spare
-flip-flop that the base already clocks: its clock script reads the same 315.6 and 235.0 ps of
-insertion and 58.9 and 50.6 ps of skew.
-The Liberty views give the clock pin 290.5 ps of insertion at SS and
-219.2 ps at FF (290.6 and 219.2 ps in the ECO revision) as its clock tree
-path.
+talk to the block to that insertion. On the layout of run
+``release_1_1_1d``, from which release 1.1.1 was signed off, the block's
+clock script reads 313.4 ps of insertion at SS and 234.5 ps at FF over all
+sinks, with 62.9 ps of skew at SS and 56.8 ps at FF (estimates that rest on
+the SRAMs' typical views). The ECO revision shares the tree; its new
+flip-flop is a spare flip-flop that the base already clocks: its clock script reads
+the same 313.4 and 234.5 ps of insertion and 62.9 and 56.8 ps of skew.
+The Liberty views give the clock pin 288.5 ps of insertion at SS and
+218.7 ps at FF, in both revisions, as its clock tree path.
 
 ``reg_clk`` enters on the south edge and runs at 100 MHz, asynchronous to
 ``clk``. Every crossing between the two clocks is synchronized inside the
@@ -124,8 +123,8 @@ share that 2% with the block. The block's analysis assumes bump pads of 16 um
 in columns 50 um apart, with VDD and VSS alternating every 25 um in a column,
 one column over the tag banks in the middle of the block, and 25 pads for each
 rail. Each pad feeds the M9 straps beneath it. With that plan the grid reads
-1.21% on VDD and 0.96% on VSS (run ``release_1_1b``, both revisions,
-estimate), which leaves the chip about 0.79% of each rail's 2% for the package
+1.14% on VDD and 0.96% on VSS (run ``release_1_1_1d``, both revisions,
+estimate), which leaves the chip about 0.86% of each rail's 2% for the package
 and bumps. Place your bumps on the same array, or rerun the block's analysis
 with yours: a sparser plan raises the drop.
 
@@ -134,8 +133,8 @@ For IR analysis at the chip level, use 2.0 mW for each fakeram_256x128,
 36.3 mW for the 24 macros. The densest region, a data macro pair with its
 capture logic, reaches about 1.2 W/mm2. The block's own analysis takes
 the macros' power from their typical Liberty views, about 2.6 mW each, which
-is more than these figures. On the signed-off layout of run ``release_1_1b`` the sign-off power at TT
-was 108.36 mW for the base revision and 108.25 mW for the ECO revision,
+is more than these figures. On the signed-off layout of run ``release_1_1_1d`` the sign-off power at TT
+was 108.19 mW for the base revision and 108.09 mW for the ECO revision,
 with the activity of the testbench's sustained workload run (estimates).
 
 Hand-off views

@@ -1052,7 +1052,7 @@ a counterexample, or a time-out after 900 s) and then ``PROVED`` or
     scripts/mutant_equiv/prove.sh dtlb_refill_match
     scripts/mutant_equiv/prove.sh dtlb_refill_match tests/cases/mutant_held_lookup_from_p1.patch
 
-The sign-off run of release check ``release_1_1_1c`` on the repaired RTL
+The sign-off runs of release checks ``release_1_1_1c`` and ``release_1_1_1d`` on the repaired RTL
 passed all twelve runs, covered 99.8% of the lines and 99.3% of the
 branches, and caught 29 of the 30 mutants drawn over all modules (one set
 aside, a clock gate's test enable) and 18 of the 20 in control logic, with

@@ -111,6 +111,10 @@ grade_1ghz_5 (1 GHz)       global route        -29.9      not timed   +15.0     
 release_1_1_1c, 900 base   global route        +18.6      not timed   +15.0      0          none   not measured
 release_1_1_1c, 900 base   routed, extracted   -27.2      -487.9      -2.4       0          4      not measured
 release_1_1_1c, 900 base   routed, repaired    +4.5       0           +3.7       0          0      6,817
+release_1_1_1d, 900 base   global route        +18.8      not timed   +15.0      0          none   not measured
+release_1_1_1d, 900 base   routed, extracted   -23.5      -1,483.4    +1.0       0          4      not measured
+release_1_1_1d, 900 base   routed, repaired    +5.9       0           +4.1       0          0      6,817
+release_1_1_1d, 900 ECO    routed, ECO         +5.9       0           +4.5       0          0      6,817
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -123,7 +127,7 @@ standard cells, taps and fill aside. The ``route_repair`` figures marked est. ar
 stage's own timing on extracted parasitics after its repair and before its
 ECO route, which was stopped.
 
-The ``release_1_1_1b``, ``band_crowding``, ``grade_1ghz_5`` and ``release_1_1_1c`` global-route rows are timed by
+The ``release_1_1_1b``, ``band_crowding``, ``grade_1ghz_5``, ``release_1_1_1c`` and ``release_1_1_1d`` global-route rows are timed by
 ``scripts/placed_timing.tcl`` (the global-route rows on the router's
 parasitics with propagated clocks), and their hold figure is the flow's own
 after its repair at global route.
@@ -213,6 +217,9 @@ The records:
   1.1's pins and the trunk rule at 0.072 um: it routes and closes timing, and fails the sign-off
   command's clock check on one register at a chain head, behind a gated tree whose buffers
   stand 20 to 26 um from the gate; the chain-end change tried at the tree stage
+- ``release_1_1_1d.rst``: the release check of the repaired RTL with each scan chain's ends
+  at the mean clock arrival and a clock gate far from its tree set beside it: both revisions
+  signed off, with the project's checks and the hand-off views
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of
@@ -225,7 +232,9 @@ use of ``clock_radius``'s routed database is drawn in ``doc/images/panaro_l1d_co
 
 ``setup_ss_spare.txt`` is the worst setup path of ``spare_islands``, and
 ``setup_ss_release_1_1.txt`` and ``hold_ff_release_1_1.txt`` those of the base of
-``release_1_1``, whose base ``release_1_1b`` built again byte for byte; ``eco_nets_spare.txt`` lists the nets that the ECO of
+``release_1_1``, whose base ``release_1_1b`` built again byte for byte, and
+``setup_ss_release_1_1_1d.txt`` and ``hold_ff_release_1_1_1d.txt`` those of the base of
+``release_1_1_1d``, the repaired RTL; ``eco_nets_spare.txt`` lists the nets that the ECO of
 ``release_1_1b`` routed again, with their layers, and its hold-loop path before and after.
 
 ``setup_ss_1ghz_release_1_2.txt`` and ``hold_ff_1ghz_release_1_2.txt`` are the worst paths of the

@@ -6,15 +6,15 @@ pointer into a 256-entry, 4-way page-number cache instead of a 40-bit physical
 page number. It serves one 16-byte load per cycle, or one store every two
 cycles, with a load-to-use latency of 4 cycles. The block holds 16 data
 macros (256x128), 7 tag macros (64x28), one page-number macro (64x256) and
-43,286 standard cells after the clock tree and repair, of which 981 are
+43,965 standard cells after the clock tree and repair, of which 981 are
 spare cells in 79 islands (108.8 um2, 1.6% of the cell area). A 1 GHz grade
 of the same block, on the same outline, pins, macros and supply mesh, is in
 progress (level `panaro_l1d_1ghz`).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of the base revision of release check `release_1_1_1c`
-(commit ee04fe8, the repaired RTL, not signed off), 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
+*Routed layout of the base revision of release 1.1.1 (release check
+`release_1_1_1d`, commit 56e44f2), 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
 and south edges, tag banks in a column and the page-number macro at the east
 end of the center band, registers green, other cells grey, spare islands
 purple, clock buffers and gates red with the tree above the leaves in
@@ -57,73 +57,83 @@ stuck buffer also blocks, and every kind is checked after the seventh. A
 new monitor in every run fails when `l2_req` or `tlb_miss` rises from the
 edge after the reset is sampled to the end of the sweep.
 
-The repairs change the RTL after its freeze, so the 900 MHz revisions need
-a new layout. Release check `release_1_1_1c` built it; the sign-off
-command fails it on one item, and the project's clock script on the same
-clock sink, so no signed-off layout carries the repairs yet
-([runs/release_1_1_1c.rst](runs/release_1_1_1c.rst)):
+The repairs change the RTL after its freeze, so the 900 MHz revisions were
+laid out again. Release check `release_1_1_1d` built the new layout, and the
+sign-off command passes both revisions on it, as do every project check and
+the hand-off views. This is release 1.1.1
+([doc/release_1.1.1.rst](doc/release_1.1.1.rst),
+[runs/release_1_1_1d.rst](runs/release_1_1_1d.rst)):
 
-- The run: `make signoff GRADES=900mhz SIGNOFF_ARGS=--record` at commit
-  ee04fe8 from a clean checkout with an empty `build/`, the flow on its
-  pinned 8 threads. Against the stopped check `release_1_1_1b` (commit
-  6e870df), ee04fe8 keeps release 1.1's pins in both grades (the stock pin
-  placer had moved 949 of the 967 signal pins for the repaired RTL and
-  crowded the mouth of the north pin channel between data ways 10 and 11
-  until the detailed route could not finish;
-  [runs/band_crowding.rst](runs/band_crowding.rst)), and spaces the clock
-  trunk 0.072 um apart on M6 and M7, as the kit's spacing table asks
-  ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)).
+- The run: `make signoff GRADES=900mhz SIGNOFF_ARGS=--record` from a clean
+  checkout with an empty `build/`, the flow on its pinned 8 threads and the
+  ECO script on 3, then `make handoff GRADES=900mhz` in the same checkout.
+  It started at commit 950f755. While the post-route stage ran, the
+  checkout moved to commit 5bedec8, which changes only the order of the
+  sign-off steps and a check's work folder, and during the ECO revision's
+  sign-off to commit 56e44f2, which changes only the hold-loop check (see
+  below). Neither commit changes an input of a flow stage, so the layout is the one
+  that 56e44f2 builds, and each later step ran at the commit of its time.
+  Release 1.1.1 is commit 56e44f2.
+- Two flow changes mend the clock of the failed check `release_1_1_1c`
+  (commit ee04fe8, [runs/release_1_1_1c.rst](runs/release_1_1_1c.rst)).
+  Each scan chain now starts and ends on the leaves nearest its clock's
+  mean late arrival, since both ends are on port paths that the sign-off
+  command holds within 5% of the period of the mean; `release_1_1_1c`
+  began chain 14 on its latest leaf. And a clock gate that stands more than
+  10 um from every load of its output once the tree is built is set beside
+  the nearest one. In both runs this moved one gate, that of pseudo-LRU
+  set 20, whose registers stand on both sides of data way 12's macro and
+  whose tree the legalizer had put 22.8 um away across the macro; its
+  registers now arrive 288.2 to 294.8 ps after the clock edge at SS, where
+  `release_1_1_1c` had 342 to 369 ps.
+- Base, `signoff/panaro_l1d.toml`: SIGNOFF PASS, 28 groups passing. Setup
+  +5.9 ps at SS (func) and +677.9 ps (shift), hold +4.1 ps at FF, port skew
+  22.8 ps at SS (limit 55.6 ps), clock slew 51.7 ps at TT, IR drop 1.14% on
+  VDD and 0.96% on VSS, 108.19 mW at TT, 43,965 cells and 6,816.8 um2,
+  wire length 790,868 um, no routing or deck violation, the bench's twelve
+  runs, 99.8% of lines and 99.3% of branches, 29 of 30 mutants caught,
+  `equiv` on every output and register.
+- ECO revision, `signoff/panaro_l1d_eco.toml`: SIGNOFF PASS, 29 groups
+  passing, `frozen` (`base_layers` among them) and `goals` with them: 0
+  changes of ports, pins, pin order, outline, clock tree and base layers,
+  no cell added or moved, 21 spare cells connected, 44 nets routed again
+  and 46 others moved by the router, to no marker. Setup +5.9 ps at SS
+  (func), hold +4.5 ps at FF, 108.09 mW, `equiv` on every output and
+  register; the bench's runs on the patched RTL pass, with 99.6% of lines,
+  99.0% of branches and 29 of 30 mutants. Its route ran beside the base's
+  sign-off and took 69 minutes on 3 threads.
+- The project's checks pass on both revisions: the clock script
+  (insertion 313.4 ps at SS and 234.5 ps at FF, skew 62.9 and 56.8 ps,
+  SLVT 10.9%), the hold loop (base +229.5 ps, at least the 100 ps kept
+  for the ECO; ECO revision +9.1 ps, through the fill hold), the scan
+  shift of all 16 chains (8,158 flip-flops), the four-state check of the
+  RTL and of both final netlists, and the floorplan check of the base.
+  The hold-loop check of the ECO revision crashed OpenSTA on its first run
+  on this layout, in a search `-through` the fill hold's nets; commit
+  56e44f2 finds the fill hold's worst path without `-through`, and the
+  checkout moved to it before `make signoff` reached that check.
+  The latency comparison of the two revisions (`make latency`) passes: 13
+  of 16 outcomes the same, the 3 that the ECO holds within its limit (31,
+  34 and 34 cycles against 34), last beats no later. `make signoff` ended
+  with "Every sign-off step passed".
+- `make handoff GRADES=900mhz` followed in the same checkout. The views of
+  each revision were first written and checked by hand with the same make
+  targets (`handoff-views`, `check-handoff`) beside the ECO revision's
+  steps, so that they were ready before this README was written: the view check and
+  the check of the stand-alone constraints pass on both (within 0.02 ps
+  of sign-off's slack on the base and 0.04 ps on the ECO revision), and
+  the Liberty views give the clock pin 288.5 ps of insertion at SS and
+  218.7 ps at FF in both. The `make handoff` run itself had not ended when
+  this was written.
 - The layout was built as release 1.1's was: global route with no
-  overflow and every path group positive (the page walk at +18.6 ps, where
-  `release_1_1_1b` missed by 23.5 ps), a detailed route that converged in
-  55 minutes, and a post-route stage that ended after two rounds with no
-  marker.
-- Base, `signoff/panaro_l1d.toml`: SIGNOFF FAIL, on `clocks` alone. Every
-  other group passes: setup +4.5 ps at SS (func), hold +3.7 ps at FF, IR
-  drop 1.14% on VDD and 0.96% on VSS, 108.19 mW at TT, 43,904 cells and
-  6,817.1 um2, no routing or deck violation, the bench's twelve runs, 99.8%
-  of lines and 99.3% of branches, 29 of 30 mutants caught, `equiv` on every
-  output and register.
-- The failing item: sign-off holds the registers on port paths within 5%
-  of the period (55.6 ps) of their mean clock arrival, at every corner.
-  One of 887 is over, at SS (86.0 ps after the mean) and TT (65.5 ps):
-  `u_plru.g_set[20].g_node[12]`, the first flip-flop of scan chain 14,
-  which `scan_in[14]` feeds. The restitch after the clock tree starts each
-  chain on its latest clock leaf, and here that leaf is behind the clock
-  gate of pseudo-LRU set 20, whose two stages gained 32.6 and 25.0 ps once
-  routed while the rest of the tree got about 28 ps faster. That gated
-  tree's buffers stand 20 to 26 um west of the gate and of five of its
-  registers, so its wires run there and back.
-- The project's clock script fails on the same sink: insertion 369.3 ps at
-  SS against 350 ps, skew 119.8 ps at SS and 82.0 ps at FF against 80 ps.
-  The four-state checks of the RTL and the final netlist, the scan shift,
-  the hold loop and the floorplan check left no failure mark.
-- The mend, on branch `fix-chain-ends` (commit 396f4c7), takes each chain's
-  first and last flip-flop from a leaf nearest the clock's mean late
-  arrival, both ends being on port paths. Tried at the tree stage on the
-  placement of `release_1_1_1c`, it put the ends of all 16 chains within
-  3 ps of the mean at SS. It is not in the main line until a build of it
-  routes. It does not move set 20's tree, so the clock script still needs
-  a mend: set 20's registers stand in the two pin channels on either side
-  of data way 12's macro, their center lies on the macro, and the
-  legalizer put the gate in one channel and its tree in the other;
-  legalizing the gates before the tree is built, tried once, left both
-  where they were.
-- ECO revision, `signoff/panaro_l1d_eco.toml`: SIGNOFF FAIL on the same
-  `clocks` item (the base's clock tree, unchanged). Every other group
-  passes: `frozen` with 0 changes of ports, pins, clock tree and base
-  layers, `goals` with 0 cells added or moved, `equiv`, setup +4.4 ps at SS
-  and hold +3.8 ps at FF, 108.09 mW. Its ECO route took 21 spares and 44
-  nets to no marker. Its project checks had not ended when this was
-  written, and `make handoff` was not run.
-- Earlier starts on the repaired RTL: `release_1_1_1` (commit 0dc9797, 12
-  threads) was stopped at global route, and `release_1_1_1b` (commit
-  6e870df) in detailed routing, at 1,532 markers after 13 iterations.
-- The commits after ee04fe8 change documents, run records and the layout
-  picture, and branch `fix-chain-ends` the scan restitch.
+  overflow and every path group positive (the page walk at +18.8 ps), a
+  detailed route that converged in 49 minutes, and a post-route stage of
+  two rounds with no marker; the flow to GDS took 3 hours 21 minutes.
+- The commits after 56e44f2 change documents, run records, report excerpts
+  and the layout picture, nothing that builds the layout.
 
 Release 1.1 is commit 8b3b87d ([doc/release_1.1.rst](doc/release_1.1.rst))
-and stays the current release, for the RTL before the repairs. Its figures come from run `release_1_1b`:
+is the release of the RTL before the repairs. Its figures come from run `release_1_1b`:
 `make signoff SIGNOFF_ARGS=--record` at that commit from a clean checkout
 with an empty `build/`, the flow on 8 threads, then `make handoff` in the
 same checkout ([runs/release_1_1b.rst](runs/release_1_1b.rst)). `make
@@ -188,19 +198,25 @@ that the 900 MHz grade does not turn on or that find nothing to do there:
   script, scan shift and four-state check pass, and so does the latency
   comparison of the two revisions (`make latency`).
 
-The table of the 900 MHz grade below still gives `release_1_1b`'s figures.
+The table of the 900 MHz grade below gives the figures of `release_1_1_1d`.
 
 Open for the 900 MHz grade:
 
-- The worst setup path is still launched later than it is captured: the
-  response registers take delay buffers until they arrive no earlier than
-  the latest `way_hit` leaf at the tree stage, and the skew against the path
-  fell from 66 ps in release 1.0 to 33.6 ps at sign-off in `release_1_1b`
-  (launch 279.2 ps, capture 245.6 ps, each with 5% OCV), about 7 ps of it
-  nominal.
+- The worst setup path is launched later than it is captured. In
+  `release_1_1_1d` it is the page walk's, from `u_pn_cache.bg_lock_set[2]`
+  on a leaf of the north-east register tree to `u_pn_cache.bg_row[61]` on
+  one of the south-west tree: launch 291.2 ps, capture 217.4 ps at SS, each
+  with 5% OCV, 73.8 ps against the path at +5.9 ps of slack
+  ([runs/setup_ss_release_1_1_1d.txt](runs/setup_ss_release_1_1_1d.txt)).
+  The tree stage delays the response registers' leaves until they arrive
+  no earlier than the latest `way_hit` leaf; the step that delays the
+  capture leaves of near-failing paths is turned on in the 1 GHz grade
+  only, so nothing in this grade balances the two register trees of the
+  page walk.
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36 ps too well in both
-  `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`); the later
+  `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`, 49.4 ps in
+  `release_1_1_1d`, where it read -44.0 ps on the way select); the later
   rounds, which route only their nets, came within 1.4 ps.
 
 ## The 1 GHz grade
@@ -327,37 +343,38 @@ Still open for release 1.2:
 
 ## Targets of the 900 MHz grade
 
-Layout figures rest on run `release_1_1b` (commit 8b3b87d), the RTL before
-the repairs; the workload and walk figures come from the testbench at this
-commit. Every figure with an
-SRAM on its path, the clock figures at the SRAM pins, the drop and the
-power rest on the SRAMs' typical-only views and are estimates.
+Layout figures come from run `release_1_1_1d` (release 1.1.1, commit
+56e44f2), the repaired RTL; the walk figures come from the testbench at this
+commit. Every figure with an SRAM on its path, the clock figures at the
+SRAM pins, the drop and the power rest on the SRAMs' typical-only views and
+are estimates.
 
 | Target | Limit | Base revision | ECO revision | Source |
 | --- | --- | --- | --- | --- |
 | Load bandwidth | 16 bytes per cycle | 16.0 | 16.0 | sign-off bench `test=workload` |
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
-| Page walk, from a refill to the held access's `l2_req`, beyond the same refill without a walk | 64 cycles plus write-backs | repaired RTL: 66, 69, 80, 104, 255 and 700 cycles for 1, 1, 8, 8, 64 and 64 lines in E, M, E, M, E and M (release 1.1: 322 to 768) | the same | bench `test=translation,walk` |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +7.7 ps func, +663.6 ps shift (met) | +7.7 ps func, +663.6 ps shift (met) | sign-off slack |
-| Hold at FF | WNS >= 0 | +4.9 ps, both modes (met) | +5.3 ps, both modes (met) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +269.7 ps, from the `way_hit` copy only | +269.3 ps, from the `way_hit` copy only: the ECO's path through the fill hold was not timed | hold-loop script of release 1.1, before commit ddb3abb |
-| Clock insertion delay | at most 350 ps | 315.6 ps at SS, 235.0 ps at FF (met) | 315.6 ps at SS, 235.0 ps at FF (met) | clock script |
-| Clock skew, all sinks | at most 80 ps | 58.9 ps at SS, 50.6 ps at FF (met) | 58.9 ps at SS, 50.6 ps at FF (met) | clock script |
-| Clock slew at TT | at most 60 ps | sign-off clocks pass; 49.3 ps worst | sign-off clocks pass; 49.3 ps worst | sign-off clocks |
-| SLVT share of cells | at most 28% | 9.6% | 9.6% | clock script |
+| Page walk, from a refill to the held access's `l2_req`, beyond the same refill without a walk | 64 cycles plus write-backs | 66, 69, 80, 104, 255 and 700 cycles for 1, 1, 8, 8, 64 and 64 lines in E, M, E, M, E and M (release 1.1: 322 to 768) | the same | bench `test=translation,walk` |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +5.9 ps func, +677.9 ps shift (met) | +5.9 ps func, +677.9 ps shift (met) | sign-off slack |
+| Hold at FF | WNS >= 0 | +4.1 ps, both modes (met) | +4.5 ps, both modes (met) | sign-off slack |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +229.5 ps, the worst over every group of the hold term's startpoints (met) | +9.1 ps, through the fill hold, from `p3_set[4]` to `u_tag_bank[2]` `ce_in` (met); the groups without the fill hold +228.9 ps or more | hold-loop script |
+| Clock insertion delay | at most 350 ps | 313.4 ps at SS, 234.5 ps at FF (met) | 313.4 ps at SS, 234.5 ps at FF (met) | clock script |
+| Clock skew, all sinks | at most 80 ps | 62.9 ps at SS, 56.8 ps at FF (met) | 62.9 ps at SS, 56.8 ps at FF (met) | clock script |
+| Port skew of port-path registers | within 5% of the period of their mean arrival | 22.8 ps at SS, 19.9 ps at TT, 18.8 ps at FF (limit 55.6 ps) | 22.8 ps at SS, 20.0 ps at TT, 18.8 ps at FF | sign-off clocks |
+| Clock slew at TT | at most 60 ps | sign-off clocks pass; 51.7 ps worst | sign-off clocks pass; 51.7 ps worst | sign-off clocks |
+| SLVT share of cells | at most 28% | 10.9% | 10.9% | clock script |
 | Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree and every base layer, V7 to M9 among them (0 changes) | floorplan check; ECO sign-off `frozen` |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 44 nets routed again and 1 other moved by the router, 0 markers after the first session (met) | flow logs, sign-off routing |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 44 nets routed again and 46 others moved by the router, 0 markers after the first session (met) | flow logs, sign-off routing |
 | DRC | no marker beyond a stock block's | pass | pass | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Static IR drop | at most 2% per rail | 1.21% VDD, 0.96% VSS (met, estimate) | 1.21% VDD, 0.96% VSS (met, estimate) | sign-off ir |
+| Static IR drop | at most 2% per rail | 1.14% VDD, 0.96% VSS (met, estimate) | 1.14% VDD, 0.96% VSS (met, estimate) | sign-off ir |
 | ECO size | at most 200 cells added, 400 moved |  | 0 added, 0 moved, 21 spare cells connected (met) | sign-off frozen and goals |
 | ECO equivalence | proved |  | pass, final netlist against the patched synthesis | ECO sign-off equiv |
 | Port latencies | as the base, but for the hold the ECO specifies | per outcome, `make latency` | met: 13 of 16 outcomes the same, the 3 that the ECO holds within its limit (31, 34, 34 cycles against 34), last beats no later | latency comparison |
-| Power | none set | 108.36 mW at TT (estimate) | 108.25 mW at TT (estimate) | sign-off power, workload activity |
+| Power | none set | 108.19 mW at TT (estimate) | 108.09 mW at TT (estimate) | sign-off power, workload activity |
 | Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met) | sign-off electrical |
-| Scan chains | 16, flushed | 16 chains, 8,142 flip-flops (33 spare), shift passes | 16 chains, 8,142 flip-flops, shift passes | scan shift of the final netlist |
-| Cell area | none set | 6,764.7 um2, 43,286 cells, of which 981 spare cells of 108.8 um2 | 6,764.7 um2, the same cells | sign-off size; floorplan check |
+| Scan chains | 16, flushed | 16 chains, 8,158 flip-flops (33 spare), shift passes | 16 chains, 8,158 flip-flops, shift passes | scan shift of the final netlist |
+| Cell area | none set | 6,816.8 um2, 43,965 cells, of which 981 spare cells of 108.8 um2 | 6,816.8 um2, the same cells | sign-off size; floorplan check |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
@@ -445,7 +462,7 @@ sources, and rumur for the protocol models.
 | `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
 | `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the pin file that both grades put back after the stock pin placer (`constraints/panaro_l1d_pins.tcl`, release 1.1's pins; on the current base it rewrites the file unchanged) |
 | `make grade-power` | power, leakage and SLVT share of both grades from their sign-off reports, per copy and for 96 copies (`runs/grade_power.txt`; `make grade-power-bad` shows it refusing a report without its leakage) |
-| `make signoff` | both grades to GDS side by side (8 and 7 threads), then `signoff` on all four configurations and the project's own checks |
+| `make signoff` | both grades to GDS side by side (8 and 7 threads), then for each grade the base's `signoff` run and checks beside the ECO revision's route, `signoff` run and checks (the ECO revision's `signoff` run after the base's); `GRADES=900mhz` for one grade |
 | `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
 | `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
 | `make layout-picture` | the small layout picture of the routed base (`doc/images/panaro_l1d_1ghz_layout.png` for the 1 GHz grade) |
@@ -463,6 +480,7 @@ stage is redone when the content of its inputs changes.
 - [Microarchitecture](doc/microarchitecture.rst): array arbitration, background work and assertions
 - [Design review](doc/design_review.rst): faults found in the plan, their fixes and their tests
 - [Integration notes](doc/integration.rst): pins, clocks, resets, scan and hand-off views
-- [Release 1.1](doc/release_1.1.rst): the release's commit, verdicts, figures and open items of both revisions
+- [Release 1.1.1](doc/release_1.1.1.rst): the repaired RTL's release: its commit, verdicts, figures and open items of both revisions
+- [Release 1.1](doc/release_1.1.rst): the release of the RTL before the repairs, commit 8b3b87d
 - [Release 1.0](doc/release_1.0.rst): the earlier release, commit 5ba0b8f
 - [Runs](runs/README.rst): the record of every flow run that decided something
