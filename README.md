@@ -213,6 +213,14 @@ Open for the 900 MHz grade:
   capture leaves of near-failing paths is turned on in the 1 GHz grade
   only, so nothing in this grade balances the two register trees of the
   page walk.
+- The ECO revision's hold loop keeps +9.1 ps at SS through the fill hold,
+  positive as delivery asks but thin: its set compare sits on spare cells
+  up to 21 um from the places that the ECO script computes, and takes the
+  loop from the base's +229.5 ps down to that.
+- The hold-loop check's search for the fill hold's worst path (commit
+  56e44f2) fails when none of the 500 worst paths from the fill hold's
+  registers passes the fill hold; that failure has not been shown on a bad
+  input, and `make hold-loop-bad` shows only the failure on an empty group.
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36 ps too well in both
   `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`, 49.4 ps in
