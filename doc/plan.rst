@@ -1166,10 +1166,9 @@ Coverage runs with the mutants on every landing.
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and its commit names that reason.
 
-One change has been made since the freeze. A one-cycle core reset in the
-cycle in which a line request is raised left the L2 port with a request
-whose fill tracker had been cleared, so its first beat was never taken and
-``l2_fill_ready`` stayed low (the last case of ``test=reset_core``). The L2
-port now raises no request while the core reset is applied, and the reset
-drops that miss as it drops every other access in flight (commit d577e10).
-The change touches no path of the hold loop.
+Three changes have been made since the freeze, each for a failing test:
+
+- no ``l2_req`` or ``tlb_miss`` rises while the core reset is applied, and
+  the write-back buffer's reset outranks a start in the same cycle (commits
+  d577e10 and 925269d);
+- the page walk reads one set a cycle (commits 1544514 and 0dc9797).

@@ -436,10 +436,12 @@ its sign-off configuration, and the floorplan, scan and constraint checks in
 CI.
 
 RTL freeze: the RTL is frozen at commit 18769c2, together with the outline
-(`DIE_AREA` and `CORE_AREA` in `flow/config.mk`), with one change since:
-commit d577e10 raises no L2 line request in a core reset, because the bench's
-one-cycle core reset hung the L2 port. A later RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit.
+(`DIE_AREA` and `CORE_AREA` in `flow/config.mk`), with three changes since,
+each for a failing test: no `l2_req` or `tlb_miss` in a core reset and the
+write-back buffer's reset ahead of a start (d577e10, 925269d), and a page
+walk that reads one set a cycle (1544514, 0dc9797); the plan's section RTL
+freeze lists them. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 ## Using it
 
