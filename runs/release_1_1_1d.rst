@@ -197,5 +197,6 @@ constraints' slack on the base and 0.04 ps on the ECO revision. The Liberty
 views give the clock pin 288.5 ps of insertion at SS and 218.7 ps at FF in
 both revisions, and the stand-alone SDC resolves the port delays against a
 mean arrival of ``clk`` of 256.9 ps at SS and 185.3 ps at FF. The ``make
-handoff`` run, which finds the views written and checks them again, had
-not ended when this record landed.
+handoff`` run found every stage's inputs unchanged and the views written,
+checked them again with the same results, and ended with exit status 0,
+2 minutes after it started.

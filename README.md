@@ -123,8 +123,9 @@ the hand-off views. This is release 1.1.1
   the check of the stand-alone constraints pass on both (within 0.02 ps
   of sign-off's slack on the base and 0.04 ps on the ECO revision), and
   the Liberty views give the clock pin 288.5 ps of insertion at SS and
-  218.7 ps at FF in both. The `make handoff` run itself had not ended when
-  this was written.
+  218.7 ps at FF in both. The `make handoff` run then found the views
+  written, checked them again with the same results, and ended with exit
+  status 0.
 - The layout was built as release 1.1's was: global route with no
   overflow and every path group positive (the page walk at +18.8 ps), a
   detailed route that converged in 49 minutes, and a post-route stage of
