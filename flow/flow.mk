@@ -187,7 +187,8 @@ hold-loop: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl
 
 # Show the hold loop check failing when a group of startpoints is empty: the
-# base has no fill hold, which the ECO revision's check requires
+# base has no fill hold, which the ECO revision's check requires; and when
+# no path to the SRAM pins passes the nets named as the fill hold
 hold-loop-bad: place
 	@echo "hold loop of the ECO revision on the placed base, which must fail"
 	@if HOLD_LOOP_REVISION=eco CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl \
@@ -196,6 +197,17 @@ hold-loop-bad: place
 	fi
 	@grep -q "no startpoints in group fill_hold" $(FLOW_WORK)/hold_loop_bad.log || { tail -5 $(FLOW_WORK)/hold_loop_bad.log; echo "the hold loop check failed for another reason"; exit 1; }
 	@echo "the hold loop check failed on the empty fill hold group, as it must"
+	@echo "hold loop of the ECO revision on the placed base with two nets that reach no SRAM pin named as the fill hold, which must fail"
+	BAD_ODB=$(FLOW_WORK)/hold_loop_bad_fill.odb CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_bad_fill.tcl \
+	  > $(FLOW_WORK)/hold_loop_bad_fill_write.log 2>&1 || { tail -5 $(FLOW_WORK)/hold_loop_bad_fill_write.log; exit 1; }
+	@if HOLD_LOOP_REVISION=eco CHECK_ODB=$(FLOW_WORK)/hold_loop_bad_fill.odb $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/hold_loop_slack.tcl \
+	  > $(FLOW_WORK)/hold_loop_bad_fill.log 2>&1; then \
+	  tail -5 $(FLOW_WORK)/hold_loop_bad_fill.log; echo "the hold loop check passed a bad input"; exit 1; \
+	fi
+	@grep -q "worst paths from the fill hold's registers to the SRAM pins passes the fill hold" $(FLOW_WORK)/hold_loop_bad_fill.log || \
+	  { tail -5 $(FLOW_WORK)/hold_loop_bad_fill.log; echo "the hold loop check failed for another reason"; exit 1; }
+	@rm -f $(FLOW_WORK)/hold_loop_bad_fill.odb
+	@echo "the hold loop check found no path through the misnamed fill hold, as it must"
 
 # Continuous integration: synthesis through detailed placement, then the checks
 # four at a time, each on two threads

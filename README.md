@@ -218,10 +218,6 @@ Open for the 900 MHz grade:
   positive as delivery asks but thin: its set compare sits on spare cells
   up to 21 um from the places that the ECO script computes, and takes the
   loop from the base's +229.5 ps down to that.
-- The hold-loop check's search for the fill hold's worst path (commit
-  56e44f2) fails when none of the 500 worst paths from the fill hold's
-  registers passes the fill hold; that failure has not been shown on a bad
-  input, and `make hold-loop-bad` shows only the failure on an empty group.
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36 ps too well in both
   `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`, 49.4 ps in
@@ -461,7 +457,7 @@ sources, and rumur for the protocol models.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make ci-place` | synthesis through detailed placement, with the early sign-off run and the floorplan check |
 | `make placed-timing` | setup and hold at SS and FF on the placed design |
-| `make hold-loop` | the hold loop's slack on its own, from every group of the hold term's startpoints (`make hold-loop-bad` shows it failing on an empty group) |
+| `make hold-loop` | the hold loop's slack on its own, from every group of the hold term's startpoints (`make hold-loop-bad` shows it failing on an empty group, and on a fill hold that no path to the SRAM pins passes) |
 | `make route-repair` | timing repair on the routed database by ECO, written as the database that the finishing stage reads |
 | `make finish` | the flow to the routed and repaired database and GDS |
 | `make eco-bench` | the ECO revision's bench on the patched copy of the sources in `build/eco/` |
