@@ -29,7 +29,8 @@ puts [format "South corridor from %.3f to %.3f um" $corridor_left $corridor_righ
 # Bring the clock in at the northeast corner on M7
 set clock_x [expr {[$die xMax] / double($dbu) - 3.0}]
 set clock_y [expr {[$die yMax] / double($dbu)}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x $clock_y] -pin_size {0.064 0.512} -force_to_die_boundary
+# (flow/pin_restore.tcl then puts it on its M7 track at one track's width)
+place_pin -pin_name clk -layer M7 -location [list $clock_x $clock_y] -pin_size {0.032 0.512} -force_to_die_boundary
 
 # Keep each interface on its own edge
 set core_pins {}
