@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pads.tcl
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_place.tcl

@@ -45,7 +45,7 @@ OPENROAD_BATCH = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_PROJECT)/constraints/panaro_l1d_func.sdc \
   $(FLOW_PROJECT)/constraints/panaro_l1d_flow.sdc
 SYNTH_SETTINGS = Synthesis|Timing corners
-FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_pads.tcl
 FLOORPLAN_SETTINGS = Floorplan|Macro placement|Power grid
 PLACE_INPUTS = $(FLOW_DIR)/spare_islands.tcl $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/set_rc.tcl \
   $(FLOW_DIR)/pin_restore.tcl $(FLOW_PROJECT)/constraints/panaro_l1d_pins.tcl
