@@ -79,7 +79,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: signoff-level signoff-base-steps signoff-eco-steps grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
+.PHONY: short-edge-gaps short-edge-gaps-bad signoff-level signoff-base-steps signoff-eco-steps grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
   check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop hold-loop-bad \
   placed-timing layout-image flow-checks-bad
 
@@ -278,6 +278,48 @@ check-clock-bad: finish
 	@grep -q "^FAIL  slvt_share" $(FLOW_WORK)/check_clock_bad.log || { echo "check_clock failed for another reason"; exit 1; }
 	@echo "check_clock failed on the tight SLVT limit, as it must"
 
+# Gaps at short edges, measured on the whole layout
+# The layout check's rule deck leaves some of the manual's gaps at short
+# edges unmeasured and reads only some windows of the die, so
+# scripts/short_edge_gaps.drc measures them all on the streamed layout.
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+SHORT_EDGE_NAME = $(LEVEL)
+SHORT_EDGE_WORK = $(FLOW_PROJECT)/build/short_edge_gaps
+SHORT_EDGE_THREADS ?= 4
+short-edge-gaps: finish
+	@mkdir -p $(SHORT_EDGE_WORK)
+	@test -s $(FINAL_GDS) || { echo "short-edge gaps: no layout $(FINAL_GDS)"; exit 2; }
+	rm -f $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).lyrdb
+	klayout -b -r $(FLOW_PROJECT)/scripts/short_edge_gaps.drc -rd in_gds=$(FINAL_GDS) \
+	  -rd report=$(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).lyrdb -rd threads=$(SHORT_EDGE_THREADS) > $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).log 2>&1
+	python3 $(FLOW_PROJECT)/scripts/short_edge_gaps.py $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).lyrdb $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).txt
+
+# Show the check failing on a layout with one gap of each kind too small,
+# and passing on the same layout with the gaps opened to the rules' values
+# (tests/cases/short_edge_gaps.py draws both)
+short-edge-gaps-bad:
+	@mkdir -p $(SHORT_EDGE_WORK)
+	klayout -b -r $(FLOW_PROJECT)/tests/cases/short_edge_gaps.py -rd out_dir=$(SHORT_EDGE_WORK) > $(SHORT_EDGE_WORK)/cases.log 2>&1 || { cat $(SHORT_EDGE_WORK)/cases.log; exit 1; }
+	@for case in bad good; do \
+	  rm -f $(SHORT_EDGE_WORK)/$$case.lyrdb; \
+	  klayout -b -r $(FLOW_PROJECT)/scripts/short_edge_gaps.drc -rd in_gds=$(SHORT_EDGE_WORK)/$$case.gds \
+	    -rd report=$(SHORT_EDGE_WORK)/$$case.lyrdb -rd threads=1 > $(SHORT_EDGE_WORK)/$$case.log 2>&1 || { cat $(SHORT_EDGE_WORK)/$$case.log; exit 1; }; \
+	done
+	@if python3 $(FLOW_PROJECT)/scripts/short_edge_gaps.py $(SHORT_EDGE_WORK)/bad.lyrdb $(SHORT_EDGE_WORK)/bad.txt > /dev/null; then \
+	  cat $(SHORT_EDGE_WORK)/bad.txt; echo "short-edge gaps passed a bad layout"; exit 1; fi
+	@cat $(SHORT_EDGE_WORK)/bad.txt
+	@for rule in M1.S.2 M2.S.3 M2.S.4 M3.S.2 M3.S.5 M8.S.2 M8.S.3 M9.S.2; do \
+	  grep -Eq "^$$rule +top cell +1 " $(SHORT_EDGE_WORK)/bad.txt || { echo "short-edge gaps missed the bad $$rule gap"; exit 1; }; \
+	done
+	@grep -q "^FAIL: 8 markers in the top cell" $(SHORT_EDGE_WORK)/bad.txt || { echo "short-edge gaps found other markers than the eight bad gaps"; exit 1; }
+	@python3 $(FLOW_PROJECT)/scripts/short_edge_gaps.py $(SHORT_EDGE_WORK)/good.lyrdb $(SHORT_EDGE_WORK)/good.txt > /dev/null || \
+	  { cat $(SHORT_EDGE_WORK)/good.txt; echo "short-edge gaps failed the layout with the gaps opened"; exit 1; }
+	@tail -n 1 $(SHORT_EDGE_WORK)/good.txt
+	@rm -f $(SHORT_EDGE_WORK)/absent.lyrdb
+	@if python3 $(FLOW_PROJECT)/scripts/short_edge_gaps.py $(SHORT_EDGE_WORK)/absent.lyrdb $(SHORT_EDGE_WORK)/absent.txt; then \
+	  echo "short-edge gaps passed without a report"; exit 1; fi
+	@echo "short-edge gaps failed on each bad gap and on a missing report, and passed with the gaps opened, as it must"
+
 # Routed timing at both corners
 routed-timing: finish
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/placed_timing.tcl
@@ -344,6 +386,7 @@ signoff-base-steps:
 	-$(PROJECT_MAKE) check-clock || touch $(SIGNOFF_FAILED)/check-clock
 	-$(PROJECT_MAKE) hold-loop-routed || touch $(SIGNOFF_FAILED)/hold-loop-routed
 	-$(PROJECT_MAKE) check-floorplan-routed || touch $(SIGNOFF_FAILED)/check-floorplan-routed
+	-$(PROJECT_MAKE) short-edge-gaps || touch $(SIGNOFF_FAILED)/short-edge-gaps
 
 signoff-eco-steps:
 	-$(PROJECT_MAKE) eco-finish || touch $(SIGNOFF_FAILED)/eco-finish
@@ -354,6 +397,7 @@ signoff-eco-steps:
 	-$(PROJECT_MAKE) eco-scan-shift || touch $(SIGNOFF_FAILED)/scan-shift-eco
 	-$(PROJECT_MAKE) check-clock FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || touch $(SIGNOFF_FAILED)/check-clock-eco
 	-$(PROJECT_MAKE) eco-hold-loop || touch $(SIGNOFF_FAILED)/hold-loop-eco
+	-$(PROJECT_MAKE) short-edge-gaps FINAL_GDS=$(ECO_RESULTS)/6_final.gds SHORT_EDGE_NAME=$(LEVEL)_eco || touch $(SIGNOFF_FAILED)/short-edge-gaps-eco
 
 # Bump feed points for the drop analysis, from the power grid of the fixed
 # outline. The file is committed, so rerun this after a change to the outline
