@@ -37,7 +37,10 @@ Clocks
 ------
 
 ``clk`` enters at the northeast corner of the block, where the core's clock
-spine reaches it, and runs at 900 MHz. The block's timing assumes a BUFx4
+spine reaches it, and runs at 900 MHz. Its pin is an M7 shape 32 nm wide and
+512 nm deep on the north edge, centered at x = 260.560 um; bring your wire
+down on that M7 track at the same width, since a wider shape joined to it
+breaks the design rule manual's M7.W.3. The block's timing assumes a BUFx4
 at the end of the spine as the driver of the pin. Inside the block the
 insertion delay from the pin to every sink, macro clock pins included, is at
 most 350 ps, with at most 80 ps of skew. Balance the core's registers that

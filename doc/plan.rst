@@ -394,7 +394,9 @@ As built
 buffer at the pin, one repeater 120 um along the east side band and the root
 at the die center (241 um of trunk). The trunk has a rule of three times the
 minimum width and twice the spacing on M6 and M7, because the deck forbids a
-width that is an even multiple of the minimum there. The root drives two
+width that is an even multiple of the minimum there. For the same rule the clock
+pin is one M7 track wide (32 nm by 512 nm), centered on its track at x =
+260.560 um, so that the router's wire continues it at its own width. The root drives two
 taps for each quadrant at the mouth of the pin channel nearest the root. The
 first tap feeds the quadrant's register tree and drivers for the small clock
 gates, grouped by location. The second takes the 29 gates with more than 100
@@ -503,6 +505,14 @@ break the deck's V6 spacing and the layout check of the V8 cuts. The core
 straps on M5 keep 1.0 um from the side edges of the macros and 0.5 um from
 their top and bottom edges, so that they reach the rail of the first row
 beside a macro.
+
+Each via stack from an M2 rail to an M5 strap has an M3 pad 90 nm wide. The
+generator draws it 34 nm tall, so that its east and west edges, which face
+the signal wires on the next M3 tracks, are 36 nm long or less, and the
+design rule manual (section 3.12, M3.S.2) then asks 25 nm to a longer edge,
+where the router keeps 18 nm. ``flow/pdn_pads.tcl`` draws each such pad
+38 nm tall on its rail's net after the generator has run, so that the
+18 nm of M3.S.1 holds for those edges.
 
 Bumps
 ~~~~~

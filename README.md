@@ -444,7 +444,7 @@ finding or a failing test, named in its commit.
 
 You need the tools of this machine kind: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
-Yosys, OpenROAD, KLayout's Python module, Verilator, Icarus Verilog,
+Yosys, OpenROAD, KLayout and its Python module, Verilator, Icarus Verilog,
 Python 3 with docutils and numpy, jq and patch for the ECO revision's
 sources, and rumur for the protocol models.
 
@@ -464,6 +464,7 @@ sources, and rumur for the protocol models.
 | `make eco-finish` | the ECO script on the routed base database: the changed logic mapped onto spare cells, only its nets routed again, GDS |
 | `make eco-nets` | the nets that the ECO revision rerouted, with their layers, against the base |
 | `make latency` | the directed latency run on the base and the patched RTL, compared outcome by outcome (`make latency-bad` shows the comparison failing on a planted one-cycle difference) |
+| `make short-edge-gaps` | the design rule manual's spacing rules that depend on the length of the facing edges (M1 to M3 S.2 to S.5, M8 and M9 S.2 and S.3), measured by KLayout on the whole routed GDS of the base (`FINAL_GDS=` for another layout); a run of `make signoff` runs it on both revisions (`make short-edge-gaps-bad` shows it failing on one bad gap of each kind and on a missing report) |
 | `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
 | `make clock-shift` | each clock sink's arrival at SS at the tree stage against the routed layout's, per branch below the root, with the stages that gained most (`make clock-shift-bad` shows it refusing a file that has lost a sink) |
 | `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
