@@ -29,8 +29,9 @@ if !File.exist?($in_gds)
   raise "short_edge_gaps.drc: no layout #{$in_gds}"
 end
 
-source($in_gds)
-report("Gaps at short edges", $report)
+# KLayout reads a relative report path from the layout's folder
+source(File.expand_path($in_gds))
+report("Gaps at short edges", File.expand_path($report))
 threads(($threads || "4").to_i)
 deep
 
