@@ -168,3 +168,24 @@ What is left open
   survive the base bench and are proved equivalent at the ports, and in the
   ECO revision a fourth (107) survives.
 * The 1 GHz grade is not part of this release.
+
+Layout faults found after the release
+-------------------------------------
+
+The layout of this release breaks the design rule manual's M7.W.3, and by
+its grid script M3.S.2, neither of which its sign-off showed:
+
+* M7.W.3 at the clock pin, (260.560, 232.434) um: the pin is 64 nm wide,
+  twice M7's minimum width. The sign-off command's layout check reads a
+  draw of 10 um windows, and its default draw leaves that place out
+  (``--seed 11`` reads it).
+* M3.S.2 beside the supply via stacks, by the same grid script: each
+  stack's M3 pad is 34 nm tall, so that its east and west edges are short
+  edges, from which 25 nm is asked, and the router keeps only the
+  technology's 18 nm to the wires on the next tracks (21 nm on the
+  platform's stock design ``gcd``, where it was measured; this release's
+  layout was not measured for it). The layout check's deck does not
+  measure a gap from a short edge to a long one.
+
+The README gives the layout that repairs both (run ``layout_rules``) and
+the gaps at short edges that remain on it.

@@ -115,6 +115,9 @@ release_1_1_1d, 900 base   global route        +18.8      not timed   +15.0     
 release_1_1_1d, 900 base   routed, extracted   -23.5      -1,483.4    +1.0       0          4      not measured
 release_1_1_1d, 900 base   routed, repaired    +5.9       0           +4.1       0          0      6,817
 release_1_1_1d, 900 ECO    routed, ECO         +5.9       0           +4.5       0          0      6,817
+layout_rules, 900 base     routed, extracted   -102.0     -19,355.5   -13.1      0          3      not measured
+layout_rules, 900 base     routed, repaired    +6.8       0           +2.8       0          0      6,821
+layout_rules, 900 ECO      routed, ECO         +6.6       0           +3.3       0          0      6,821
 =========================  ==================  =========  ==========  =========  =========  =====  ===========
 
 Overflow is the router's total after its extra iterations (runs 1 and 2 were
@@ -220,6 +223,10 @@ The records:
 - ``release_1_1_1d.rst``: the release check of the repaired RTL with each scan chain's ends
   at the mean clock arrival and a clock gate far from its tree set beside it: both revisions
   signed off, with the project's checks and the hand-off views
+- ``layout_rules.rst``: both revisions laid out again with the clock pin one M7 track wide
+  (rule M7.W.3) and the supply stacks' M3 pads 38 nm tall (rule M3.S.2): both signed off, the
+  project's checks pass but for the new short-edge gap check, which fails on 15,059 gaps on M1
+  and one on M3 (``short_edge_gaps_layout_rules.txt``)
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of

@@ -6,15 +6,15 @@ pointer into a 256-entry, 4-way page-number cache instead of a 40-bit physical
 page number. It serves one 16-byte load per cycle, or one store every two
 cycles, with a load-to-use latency of 4 cycles. The block holds 16 data
 macros (256x128), 7 tag macros (64x28), one page-number macro (64x256) and
-43,965 standard cells after the clock tree and repair, of which 981 are
+43,999 standard cells after the clock tree and repair, of which 981 are
 spare cells in 79 islands (108.8 um2, 1.6% of the cell area). A 1 GHz grade
 of the same block, on the same outline, pins, macros and supply mesh, is in
 progress (level `panaro_l1d_1ghz`).
 
 ![Layout](doc/images/panaro_l1d_layout.png)
 
-*Routed layout of the base revision of release 1.1.1 (release check
-`release_1_1_1d`, commit 56e44f2), 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
+*Routed layout of the base revision of run `layout_rules` (the flow of
+commit c6cef98), 259.5 x 228.2 um core: data macros (blue) in mirrored pairs along the north
 and south edges, tag banks in a column and the page-number macro at the east
 end of the center band, registers green, other cells grey, spare islands
 purple, clock buffers and gates red with the tree above the leaves in
@@ -22,6 +22,49 @@ orange, from the clock pin at the northeast corner to the root at the die
 center.*
 
 ## Status
+
+Two faults of the layout rules, which the sign-off command did not show,
+are repaired in the flow, and the layout is built again (run
+`layout_rules`, [runs/layout_rules.rst](runs/layout_rules.rst)):
+
+- Release 1.1.1's clock pin is 64 nm wide on M7, twice the minimum width,
+  and joins the router's wire at the die's north edge in a shape that
+  breaks the design rule manual's M7.W.3 at (260.560, 232.434) um, in both
+  revisions. The sign-off command's layout check reads 130 of the die's
+  648 windows of 10 um; its default draw leaves that place out, and
+  `--seed 11` reads it. The pin is now one M7 track wide (32 nm) and
+  centered on its track, and `signoff run ... --only drc --seed 11` passes
+  on both revisions of the new layout, its window over the pin holding one
+  straight 32 nm M7 shape.
+- The check's rule deck leaves some gaps at short edges unmeasured (a tip
+  facing a longer edge on M1 to M3, and on M8 and M9). A new check,
+  `make short-edge-gaps`, measures the manual's rules of that kind (M1 to
+  M3 S.2 to S.5, M8 and M9 S.2 and S.3) on the whole GDS. The supply grid's
+  M3 pads of the M2 to M5 via stacks were 34 nm tall, so that their side
+  edges were short and the router kept only 18 nm from them where M3.S.2
+  asks 25 nm (21 nm on the platform's stock design, where measured); they
+  are now drawn 38 nm tall (`flow/pdn_pads.tcl`), and one M3 gap remains.
+- The check fails on the new layout, and this is open: 15,058 gaps on M1
+  (6,719 of M1.S.2, 6,111 of M1.S.4 and 2,228 of M1.S.5, down to 18, 19
+  and 20 nm) and one on M3 (M3.S.2, 24 nm, the end of a signal wire above
+  a supply pad at (88.749, 110.191) um), in the base and about the same
+  in the ECO revision ([runs/short_edge_gaps_layout_rules.txt](runs/short_edge_gaps_layout_rules.txt)).
+  Of 300 M1 gaps drawn at random, 288 are between a cell's M1 and the M1
+  pad of a V1 that the router put on a neighboring pin, standing out of
+  that pin's shape, and 12 between the M1 of two neighboring cells. They
+  are not repaired: the detailed router's pin access places those vias,
+  and no change to it has been tried yet.
+- `make signoff GRADES=900mhz` built the layout from an empty `build/`
+  (2 hours 7 minutes to GDS on this machine) and signed it off: base
+  SIGNOFF PASS (29 groups; setup +6.8 ps at SS, hold +2.8 ps at FF), ECO
+  revision SIGNOFF PASS (30 groups, `frozen` and `goals` among them;
+  setup +6.6 ps, hold +3.3 ps; 21 spares, 44 nets). Every project check
+  and the latency comparison pass on both, but for the short-edge gap
+  check. `make handoff` was not run on this layout, so no release is made
+  of it.
+
+Release 1.1.1's layout is superseded by this one for the two repaired
+rules; its note lists them ([doc/release_1.1.1.rst](doc/release_1.1.1.rst)).
 
 Three faults found after release 1.1 are repaired in the RTL and the
 project's checks:
@@ -199,30 +242,37 @@ that the 900 MHz grade does not turn on or that find nothing to do there:
   script, scan shift and four-state check pass, and so does the latency
   comparison of the two revisions (`make latency`).
 
-The table of the 900 MHz grade below gives the figures of `release_1_1_1d`.
+The table of the 900 MHz grade below gives the figures of `layout_rules`.
 
 Open for the 900 MHz grade:
 
+- The gaps at short edges on M1 (15,058) and the one on M3, listed under
+  Status above; the short-edge gap check fails on both revisions.
 - The worst setup path is launched later than it is captured. In
-  `release_1_1_1d` it is the page walk's, from `u_pn_cache.bg_lock_set[2]`
-  on a leaf of the north-east register tree to `u_pn_cache.bg_row[61]` on
-  one of the south-west tree: launch 291.2 ps, capture 217.4 ps at SS, each
-  with 5% OCV, 73.8 ps against the path at +5.9 ps of slack
-  ([runs/setup_ss_release_1_1_1d.txt](runs/setup_ss_release_1_1_1d.txt)).
+  `layout_rules` it is the page walk's, from `u_pn_cache.bg_lock_set[2]`
+  on a leaf of the north-east register tree to `u_pn_cache.bg_row[147]` on
+  one of the south-west tree: launch 292.6 ps, capture 219.6 ps at SS, each
+  with 5% OCV, 73.0 ps against the path at +6.8 ps of slack
+  ([runs/setup_ss_layout_rules.txt](runs/setup_ss_layout_rules.txt); in
+  `release_1_1_1d` 73.8 ps to `bg_row[61]`).
   The tree stage delays the response registers' leaves until they arrive
   no earlier than the latest `way_hit` leaf; the step that delays the
   capture leaves of near-failing paths is turned on in the 1 GHz grade
   only, so nothing in this grade balances the two register trees of the
   page walk.
-- The ECO revision's hold loop keeps +9.1 ps at SS through the fill hold,
-  positive as delivery asks but thin: its set compare sits on spare cells
-  up to 21 um from the places that the ECO script computes, and takes the
-  loop from the base's +229.5 ps down to that.
+- The ECO revision's hold loop keeps +6.7 ps at SS through the fill hold
+  in `layout_rules` (+9.1 ps in `release_1_1_1d`), positive as delivery
+  asks but thin: its set compare sits on spare cells up to 21 um from the
+  places that the ECO script computes, and takes the loop from the base's
+  +232.4 ps down to that.
 - The post-route stage's first round routes every net again and its
   estimate can't foresee a whole new route (36 ps too well in both
   `release_1_1b` and `release_1_2`, 10.0 ps in `release_1_1_1c`, 49.4 ps in
   `release_1_1_1d`, where it read -44.0 ps on the way select); the later
-  rounds, which route only their nets, came within 1.4 ps.
+  rounds, which route only their nets, came within 1.4 ps in those runs.
+  In `layout_rules` the second round's estimate, on 25 nets, was 43 ps too
+  well at `core_rsp_data[14]`, and the third and last round met setup
+  with +6.8 ps.
 
 ## The 1 GHz grade
 
@@ -348,8 +398,8 @@ Still open for release 1.2:
 
 ## Targets of the 900 MHz grade
 
-Layout figures come from run `release_1_1_1d` (release 1.1.1, commit
-56e44f2), the repaired RTL; the walk figures come from the testbench at this
+Layout figures come from run `layout_rules` (the flow of commit c6cef98,
+sign-off steps at ff196a5), the repaired RTL; the walk figures come from the testbench at this
 commit. Every figure with an SRAM on its path, the clock figures at the
 SRAM pins, the drop and the power rest on the SRAMs' typical-only views and
 are estimates.
@@ -360,26 +410,27 @@ are estimates.
 | Store rate | 0.5 per cycle | 0.5 | 0.5 | same |
 | Load-to-use latency | at most 4 cycles | 4 | 4 | same |
 | Page walk, from a refill to the held access's `l2_req`, beyond the same refill without a walk | 64 cycles plus write-backs | 66, 69, 80, 104, 255 and 700 cycles for 1, 1, 8, 8, 64 and 64 lines in E, M, E, M, E and M (release 1.1: 322 to 768) | the same | bench `test=translation,walk` |
-| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +5.9 ps func, +677.9 ps shift (met) | +5.9 ps func, +677.9 ps shift (met) | sign-off slack |
-| Hold at FF | WNS >= 0 | +4.1 ps, both modes (met) | +4.5 ps, both modes (met) | sign-off slack |
-| Hold loop slack at SS | positive, 100 ps kept for the ECO | +229.5 ps, the worst over every group of the hold term's startpoints (met) | +9.1 ps, through the fill hold, from `p3_set[4]` to `u_tag_bank[2]` `ce_in` (met); the groups without the fill hold +228.9 ps or more | hold-loop script |
-| Clock insertion delay | at most 350 ps | 313.4 ps at SS, 234.5 ps at FF (met) | 313.4 ps at SS, 234.5 ps at FF (met) | clock script |
-| Clock skew, all sinks | at most 80 ps | 62.9 ps at SS, 56.8 ps at FF (met) | 62.9 ps at SS, 56.8 ps at FF (met) | clock script |
-| Port skew of port-path registers | within 5% of the period of their mean arrival | 22.8 ps at SS, 19.9 ps at TT, 18.8 ps at FF (limit 55.6 ps) | 22.8 ps at SS, 20.0 ps at TT, 18.8 ps at FF | sign-off clocks |
-| Clock slew at TT | at most 60 ps | sign-off clocks pass; 51.7 ps worst | sign-off clocks pass; 51.7 ps worst | sign-off clocks |
-| SLVT share of cells | at most 28% | 10.9% | 10.9% | clock script |
+| Setup at SS, 1.111 ns, OCV 5% | WNS >= 0 | +6.8 ps func, +681.8 ps shift (met) | +6.6 ps func, +681.8 ps shift (met) | sign-off slack |
+| Hold at FF | WNS >= 0 | +2.8 ps, both modes (met) | +3.3 ps, both modes (met) | sign-off slack |
+| Hold loop slack at SS | positive, 100 ps kept for the ECO | +232.4 ps, the worst over every group of the hold term's startpoints (met) | +6.7 ps, through the fill hold, from `p3_set[4]` to `u_tag_bank[2]` `ce_in` (met); the groups without the fill hold +232.7 ps or more | hold-loop script |
+| Clock insertion delay | at most 350 ps | 315.4 ps at SS, 233.7 ps at FF (met) | 315.4 ps at SS, 233.7 ps at FF (met) | clock script |
+| Clock skew, all sinks | at most 80 ps | 62.7 ps at SS, 54.7 ps at FF (met) | 62.7 ps at SS, 54.7 ps at FF (met) | clock script |
+| Port skew of port-path registers | within 5% of the period of their mean arrival | 22.7 ps at SS, 20.0 ps at TT, 20.2 ps at FF (limit 55.6 ps) | 22.7 ps at SS, 20.0 ps at TT, 20.2 ps at FF | sign-off clocks |
+| Clock slew at TT | at most 60 ps | sign-off clocks pass; 47.3 ps worst | sign-off clocks pass; 47.3 ps worst | sign-off clocks |
+| SLVT share of cells | at most 28% | 11.0% | 11.0% | clock script |
 | Outline | 263.584 x 232.434 um die | kept | kept, with ports, pins, pin order, the clock tree and every base layer, V7 to M9 among them (0 changes) | floorplan check; ECO sign-off `frozen` |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 44 nets routed again and 46 others moved by the router, 0 markers after the first session (met) | flow logs, sign-off routing |
-| DRC | no marker beyond a stock block's | pass | pass | sign-off drc |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 markers (met) | 44 nets routed again and 48 others moved by the router, 0 markers after the first session (met) | flow logs, sign-off routing |
+| DRC | no marker beyond a stock block's | pass, and pass with `--seed 11`, whose windows include the clock pin | pass, and pass with `--seed 11`, whose windows include the clock pin | sign-off drc |
+| Gaps at short edges, design rule manual sections 3.12 and 3.18 | none under its rule | 15,058 on M1 and 1 on M3 (missed) | 15,045 on M1 and 1 on M3 (missed) | short-edge gap check |
 | LVS | clean | pass | pass | sign-off lvs |
 | Static IR drop | at most 2% per rail | 1.14% VDD, 0.96% VSS (met, estimate) | 1.14% VDD, 0.96% VSS (met, estimate) | sign-off ir |
 | ECO size | at most 200 cells added, 400 moved |  | 0 added, 0 moved, 21 spare cells connected (met) | sign-off frozen and goals |
 | ECO equivalence | proved |  | pass, final netlist against the patched synthesis | ECO sign-off equiv |
 | Port latencies | as the base, but for the hold the ECO specifies | per outcome, `make latency` | met: 13 of 16 outcomes the same, the 3 that the ECO holds within its limit (31, 34, 34 cycles against 34), last beats no later | latency comparison |
-| Power | none set | 108.19 mW at TT (estimate) | 108.09 mW at TT (estimate) | sign-off power, workload activity |
+| Power | none set | 108.21 mW at TT (estimate) | 108.11 mW at TT (estimate) | sign-off power, workload activity |
 | Slew, capacitance, fanout | Liberty's limits at every corner | no pin over (met) | no pin over (met) | sign-off electrical |
 | Scan chains | 16, flushed | 16 chains, 8,158 flip-flops (33 spare), shift passes | 16 chains, 8,158 flip-flops, shift passes | scan shift of the final netlist |
-| Cell area | none set | 6,816.8 um2, 43,965 cells, of which 981 spare cells of 108.8 um2 | 6,816.8 um2, the same cells | sign-off size; floorplan check |
+| Cell area | none set | 6,820.7 um2, 43,999 cells, of which 981 spare cells of 108.8 um2 | 6,820.7 um2, the same cells | sign-off size; floorplan check |
 
 Known weaknesses: an M line whose tag parity fails is dropped with its data,
 and page-number parity is written but not checked. Three mutants survive the
@@ -422,6 +473,7 @@ was worked at its cause:
 | Port latencies of the ECO | the held access leaves the fill wait only when the fill ends; a spare inverter on its island's tie drives the base's wait gate so that `fill_active` alone ends the wait (`eco_fill_wait`) | every outcome within what the ECO allows (`release_1_1b`) |
 | Clock insertion with the islands | the buffer that the tree builder moves to its root taken out, SRAM clock buffers on a sibling of the branch driver, far leaves on branches of their own (`clock_insertion`) | 315.6 ps at SS against 360.4 ps in `spare_islands` |
 | Skew against the way select | response leaves delayed until no earlier than the latest way_hit leaf | 33.6 ps against the worst path, from 66 ps in release 1.0 |
+| Layout rules beyond the deck's reach | clock pin one M7 track wide (M7.W.3), supply stacks' M3 pads 38 nm tall (M3.S.2), gaps at short edges measured on the whole GDS | the layout check passes with `--seed 11` over the pin; one M3 gap left, the M1 gaps open (`layout_rules`) |
 
 Also closed: the specification and its review table, the two protocol
 models, the reference model, the RTL of every unit (frozen, see below), the
