@@ -522,7 +522,7 @@ sources, and rumur for the protocol models.
 | `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
 | `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the pin file that both grades put back after the stock pin placer (`constraints/panaro_l1d_pins.tcl`, release 1.1's pins; on the current base it rewrites the file unchanged) |
 | `make grade-power` | power, leakage and SLVT share of both grades from their sign-off reports, per copy and for 96 copies (`runs/grade_power.txt`; `make grade-power-bad` shows it refusing a report without its leakage) |
-| `make signoff` | both grades to GDS side by side (8 and 7 threads), then for each grade the base's `signoff` run and checks beside the ECO revision's route, `signoff` run and checks (the ECO revision's `signoff` run after the base's); `GRADES=900mhz` for one grade |
+| `make signoff` | both grades to GDS side by side (8 and 7 threads), then for each grade the base's `signoff` run and checks beside the ECO revision's route, `signoff` run and checks (the ECO revision's `signoff` run after the base's), and the short-edge gap check on both revisions, which fails on the open M1 gaps, so the target ends with an error; `GRADES=900mhz` for one grade |
 | `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
 | `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
 | `make layout-picture` | the small layout picture of the routed base (`doc/images/panaro_l1d_1ghz_layout.png` for the 1 GHz grade) |
