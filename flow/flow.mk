@@ -79,7 +79,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: short-edge-gaps short-edge-gaps-bad signoff-level signoff-base-steps signoff-eco-steps grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
+.PHONY: short-edge-gaps short-edge-gaps-bad short-edge-gap-owners signoff-level signoff-base-steps signoff-eco-steps grade-design synth floorplan place cts grt route route-repair finish power-sources congestion-image ci-place check-clock check-clock-bad hold-loop-routed \
   check-floorplan-routed check-floorplan-spare-bad check-floorplan-macro-bad pin-file layout-image-routed layout-picture drop-map routed-timing signoff flow-checks early-signoff check-floorplan check-floorplan-bad hold-loop hold-loop-bad \
   placed-timing layout-image flow-checks-bad
 
@@ -320,6 +320,15 @@ short-edge-gaps-bad:
 	  echo "short-edge gaps passed without a report"; exit 1; fi
 	@echo "short-edge gaps failed on each bad gap and on a missing report, and passed with the gaps opened, as it must"
 
+# What draws each edge of the gaps that make short-edge-gaps found on the
+# same layout (a library cell, a via's pad or a wire of the top cell),
+# counted by rule; a report with no bar, which fails only when it can't
+# trace a marker
+short-edge-gap-owners:
+	@test -s $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).lyrdb || { echo "short-edge gap owners: no report of make short-edge-gaps for $(SHORT_EDGE_NAME)"; exit 2; }
+	$(or $(PYTHON_EXE),python3) $(FLOW_PROJECT)/scripts/short_edge_gap_owners.py $(FINAL_GDS) \
+	  $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME).lyrdb $(SHORT_EDGE_WORK)/$(SHORT_EDGE_NAME)_owners.txt
+
 # Routed timing at both corners
 routed-timing: finish
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/placed_timing.tcl
@@ -387,6 +396,7 @@ signoff-base-steps:
 	-$(PROJECT_MAKE) hold-loop-routed || touch $(SIGNOFF_FAILED)/hold-loop-routed
 	-$(PROJECT_MAKE) check-floorplan-routed || touch $(SIGNOFF_FAILED)/check-floorplan-routed
 	-$(PROJECT_MAKE) short-edge-gaps || touch $(SIGNOFF_FAILED)/short-edge-gaps
+	-$(PROJECT_MAKE) short-edge-gap-owners || touch $(SIGNOFF_FAILED)/short-edge-gap-owners
 
 signoff-eco-steps:
 	-$(PROJECT_MAKE) eco-finish || touch $(SIGNOFF_FAILED)/eco-finish
@@ -398,6 +408,7 @@ signoff-eco-steps:
 	-$(PROJECT_MAKE) check-clock FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || touch $(SIGNOFF_FAILED)/check-clock-eco
 	-$(PROJECT_MAKE) eco-hold-loop || touch $(SIGNOFF_FAILED)/hold-loop-eco
 	-$(PROJECT_MAKE) short-edge-gaps FINAL_GDS=$(ECO_RESULTS)/6_final.gds SHORT_EDGE_NAME=$(LEVEL)_eco || touch $(SIGNOFF_FAILED)/short-edge-gaps-eco
+	-$(PROJECT_MAKE) short-edge-gap-owners FINAL_GDS=$(ECO_RESULTS)/6_final.gds SHORT_EDGE_NAME=$(LEVEL)_eco || touch $(SIGNOFF_FAILED)/short-edge-gap-owners-eco
 
 # Bump feed points for the drop analysis, from the power grid of the fixed
 # outline. The file is committed, so rerun this after a change to the outline
