@@ -225,8 +225,13 @@ The records:
   signed off, with the project's checks and the hand-off views
 - ``layout_rules.rst``: both revisions laid out again with the clock pin one M7 track wide
   (rule M7.W.3) and the supply stacks' M3 pads 38 nm tall (rule M3.S.2): both signed off, the
-  project's checks pass but for the new short-edge gap check, which fails on 15,059 gaps on M1
+  project's checks pass but for the new short-edge gap check, which fails on 15,058 gaps on M1
   and one on M3 (``short_edge_gaps_layout_rules.txt``)
+- ``gap_owners.rst``: what draws each gap that the short-edge gap check finds on the layout of
+  ``layout_rules``, traced on both revisions (``short_edge_gap_owners_layout_rules.txt``): every
+  M1 gap at a router V1 pad, none left with those vias taken out; the platform's stock design
+  ``gcd`` with the same kinds of gap (``short_edge_gaps_gcd.txt``); and the check's summary
+  leaving uncounted a gap that KLayout reports inside a cell placed once
 
 Report excerpts: ``setup_ss_cts.txt`` and ``hold_ff_cts.txt`` (worst paths
 after the clock tree), ``congestion_grt.txt`` (the converged global route of

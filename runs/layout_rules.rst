@@ -131,10 +131,14 @@ Of 300 M1 markers drawn at random, 288 lie between a cell's M1 shape and
 the M1 pad of a V1 that the router dropped on a neighboring pin, where the
 pad does not fit inside the pin's shape and stands out of it (by 9 to 11 nm
 at the three places looked at, in an OA211x2, an XNOR2x2 and an OR3x1); the
-other 12 lie between the M1 shapes of two neighboring cells. The M3 marker is the end of a signal wire's V3
+other 12 lie between two M1 shapes, which this sample took for two
+neighboring cells' and run ``gap_owners`` (``runs/gap_owners.rst``), which
+traces every marker, finds to be one cell's, with an edge cut short by a
+V1 pad. The M3 marker is the end of a signal wire's V3
 enclosure 24 nm above the top edge of a supply pad at (88.749, 110.191) um.
-Two further markers lie inside the kit's CKINVDCx10 cell and are the kit's
-own layout. None of these is repaired: the M1 gaps come from where the detailed
+Two further markers are reported inside the kit's CKINVDCx10 cell, which is
+placed once, and are not counted; ``gap_owners`` finds them at a router V1
+pad, not in the cell's own layout. None of these is repaired: the M1 gaps come from where the detailed
 router's pin access puts its vias on the kit's pins, and no change to it has
 been tried yet.
 
