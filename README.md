@@ -49,11 +49,15 @@ are repaired in the flow, and the layout is built again (run
   and 20 nm) and one on M3 (M3.S.2, 24 nm, the end of a signal wire above
   a supply pad at (88.749, 110.191) um), in the base and about the same
   in the ECO revision ([runs/short_edge_gaps_layout_rules.txt](runs/short_edge_gaps_layout_rules.txt)).
-  Of 300 M1 gaps drawn at random, 288 are between a cell's M1 and the M1
-  pad of a V1 that the router put on a neighboring pin, standing out of
-  that pin's shape, and 12 between the M1 of two neighboring cells. They
-  are not repaired: the detailed router's pin access places those vias,
-  and no change to it has been tried yet.
+  `tb/pending` holds them under `short_edge_gaps`. Every M1 gap is
+  at a V1 pad that the detailed router's pin access put partly outside a
+  cell's M1 pin: 14,420 of the base's lie between a cell's M1 and such a
+  pad, and 638 between two M1 shapes of one cell, whose edge a pad cuts
+  short; with the router's V1 vias taken out of a copy of the layout, no
+  M1 gap is left. The M3 gap lies between a signal's V3 pad and a supply
+  stack's pad. The platform's stock design `gcd` has the same kinds of gap
+  (run `gap_owners`, [runs/gap_owners.rst](runs/gap_owners.rst)). They are
+  not repaired, and no change to the router's pin access has been tried.
 - `make signoff GRADES=900mhz` built the layout from an empty `build/`
   (2 hours 7 minutes to GDS on this machine) and signed it off: base
   SIGNOFF PASS (29 groups; setup +6.8 ps at SS, hold +2.8 ps at FF), ECO
@@ -248,6 +252,13 @@ Open for the 900 MHz grade:
 
 - The gaps at short edges on M1 (15,058) and the one on M3, listed under
   Status above; the short-edge gap check fails on both revisions.
+- The short-edge gap check does not count a marker that KLayout reports
+  inside a cell, and KLayout reports there a gap around a cell that is
+  placed once: on a probe layout the check passes a 20 nm M1.S.2 gap
+  between two cells placed once each, and on the base of `layout_rules` it
+  leaves uncounted two gaps at a router V1 pad on the one CKINVDCx10
+  (M1.S.4 of 22 nm, M1.S.5 of 26 nm; `gap_owners`). The check is not
+  changed yet.
 - The worst setup path is launched later than it is captured. In
   `layout_rules` it is the page walk's, from `u_pn_cache.bg_lock_set[2]`
   on a leaf of the north-east register tree to `u_pn_cache.bg_row[147]` on
@@ -517,12 +528,13 @@ sources, and rumur for the protocol models.
 | `make eco-nets` | the nets that the ECO revision rerouted, with their layers, against the base |
 | `make latency` | the directed latency run on the base and the patched RTL, compared outcome by outcome (`make latency-bad` shows the comparison failing on a planted one-cycle difference) |
 | `make short-edge-gaps` | the design rule manual's spacing rules that depend on the length of the facing edges (M1 to M3 S.2 to S.5, M8 and M9 S.2 and S.3), measured by KLayout on the whole routed GDS of the base (`FINAL_GDS=` for another layout); a run of `make signoff` runs it on both revisions (`make short-edge-gaps-bad` shows it failing on one bad gap of each kind and on a missing report) |
+| `make short-edge-gap-owners` | what draws each edge of the gaps that `make short-edge-gaps` found on the same layout (a cell's M1, a via's pad, a wire), counted by rule; a report with no bar, run on both revisions by `make signoff` |
 | `make check-clock` | insertion, skew and SLVT share of the routed base, on its extracted parasitics |
 | `make clock-shift` | each clock sink's arrival at SS at the tree stage against the routed layout's, per branch below the root, with the stages that gained most (`make clock-shift-bad` shows it refusing a file that has lost a sink) |
 | `make check-floorplan-routed` | the floorplan check on the routed base: outline, pins, macros, grid and the spare islands, and for the 1 GHz grade its macros and signal pins against the 900 MHz base (`make check-floorplan-spare-bad` and `make check-floorplan-macro-bad` show it failing on an untied spare input and on a moved macro and pin) |
 | `make pin-file` | the 900 MHz base's signal pins, from its placed database, as the pin file that both grades put back after the stock pin placer (`constraints/panaro_l1d_pins.tcl`, release 1.1's pins; on the current base it rewrites the file unchanged) |
 | `make grade-power` | power, leakage and SLVT share of both grades from their sign-off reports, per copy and for 96 copies (`runs/grade_power.txt`; `make grade-power-bad` shows it refusing a report without its leakage) |
-| `make signoff` | both grades to GDS side by side (8 and 7 threads), then for each grade the base's `signoff` run and checks beside the ECO revision's route, `signoff` run and checks (the ECO revision's `signoff` run after the base's), and the short-edge gap check on both revisions, which fails on the open M1 gaps, so the target ends with an error; `GRADES=900mhz` for one grade |
+| `make signoff` | both grades to GDS side by side (8 and 7 threads), then for each grade the base's `signoff` run and checks beside the ECO revision's route, `signoff` run and checks (the ECO revision's `signoff` run after the base's), and the short-edge gap check and its owner trace on both revisions; the check fails on the open M1 gaps, so the target ends with an error; `GRADES=900mhz` for one grade |
 | `make handoff` | the hand-off views of both revisions of both grades (GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC), each checked; needs the sign-off reports of `make signoff` |
 | `make check-handoff-sdc` | the stand-alone constraints read without the sign-off command, their slack at SS and FF against sign-off's (`make check-handoff-sdc-bad` shows it failing) |
 | `make layout-picture` | the small layout picture of the routed base (`doc/images/panaro_l1d_1ghz_layout.png` for the 1 GHz grade) |
